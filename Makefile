@@ -47,11 +47,11 @@ SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/die_area.tcl flow/pdn.tcl \
 	flow/tapcell.tcl flow/scan_replace.tcl
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/tie_padding.tcl
-CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl \
-	$(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/config.mk flow/backend.mk flow/global_route.tcl flow/post_global_route.tcl
-ROUTE_INPUTS = flow/config.mk flow/backend.mk
-FINAL_INPUTS = flow/config.mk flow/backend.mk
+CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_cts.tcl \
+	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl flow/global_route_stage.tcl
+ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.mk
+FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sum: INPUTS = $(FLOORPLAN_INPUTS)
@@ -92,7 +92,8 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
 # be judged before the much longer detailed routing starts.
 $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.sum
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $(RESULTS)/5_1_grt.odb
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.sum

@@ -41,6 +41,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TAP_DISTANCE = 14
 export MACRO_HALO = 2
 export TARGET_UTILIZATION = 46
+# Placed cell area over synthesized cells plus scan twins, measured on the
+# first placed run at LANES = 3 (411,727 against 334,446 um2).
+export REPAIR_ALLOWANCE = 0.23
 export DIE_ASPECT = 2
 export CORE_MARGIN = 10
 export CONTROL_CHANNEL = 30
@@ -57,7 +60,9 @@ export SCAN_CHAINS = 8
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# Timing-driven placement raised a 0.63 target to 0.72 in the spine and the
+# global route overflowed there, so the target stays near the 46% outline.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
 export GPL_ROUTABILITY_DRIVEN = 0

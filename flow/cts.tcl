@@ -1,9 +1,10 @@
-# Clock roots and sinks, ahead of the tree builder
+# Clock roots, the clk_smp trunk and the sinks, ahead of the tree builder
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set micron [$block getDbUnitsPerMicron]
 
 source $::env(FLOW_DIR)/tie_padding.tcl
 
@@ -31,7 +32,7 @@ proc inside_pin {port} {
 # Root muxes and reset synchronizers
 # Each root mux sits at its clock pin, so that the port drives a few microns
 # of wire instead of a long unbuffered net. The mux is sized up to drive the
-# first tree buffer with a sharp edge. The reset synchronizer of the same
+# first trunk buffer with a sharp edge. The reset synchronizer of the same
 # domain goes beside it.
 set strong_mux [$db findMaster sky130_fd_sc_hd__mux2_8]
 foreach {port domain} {clk_smp smp clk_lnk lnk} {
@@ -58,7 +59,7 @@ foreach {port domain} {clk_smp smp clk_lnk lnk} {
 
 # Clock gates
 # The kit gate of the wrapper is the _1 size, which drives a gated branch of
-# up to 256 flops with a 0.6 ns edge. The _4 size shortens every gated path.
+# up to 1,111 flops with a 0.6 ns edge. The _4 size shortens every gated path.
 set strong_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
@@ -66,16 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The root cells have to be legal before the tree is built from them.
-detailed_placement
-foreach port {clk_smp clk_lnk} {
-  [port_cell $port *mux2*] setPlacementStatus FIRM
-}
-
 # SRAM clock pins
 # The tree builder gives macro clock pins a tree of their own, which came out
 # 1.9 ns later than the registers at ss. We take them off the clock net here,
-# and the post-tree script puts each on the leaf net of its own input flops.
+# and the post-tree script gives each a leaf buffer on the tap beside it.
 set ::sram_banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -83,6 +78,221 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk0] disconnect
   }
 }
+
+# clk_smp loads
+set mux [port_cell clk_smp *mux2*]
+set root_net [[$mux findITerm X] getNet]
+set gate_pins {}
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $mux} {
+    continue
+  }
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend sinks [list $iterm $x $y]
+}
+set ::clock_smp_sinks $sinks
+
+# Split sinks into compact sets of equal size, cutting the longer side of
+# their bounding box at each step.
+proc split_sinks {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sinks] * $first_parts / $parts}]
+  return [concat [split_sinks [lrange $sorted 0 $cut-1] $first_parts] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+# The sink nearest a point, whose row is a legal spot for a buffer beside it
+proc nearest_sink {sinks x y} {
+  set best ""
+  foreach sink $sinks {
+    set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set spot [lrange $sink 1 2]
+    }
+  }
+  return $spot
+}
+
+proc compare_x {first second} {
+  return [expr {[lindex [[$first getInst] getLocation] 0] - [lindex [[$second getInst] getLocation] 0]}]
+}
+
+proc centre {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  return [list $x $y]
+}
+
+# A clkbuf_16 at a point, fed from a net, driving a new clock net
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# Buffers from a net down to its sinks, one level for each entry of sizes
+# (the number of sinks that a buffer of that level serves)
+proc build_tree {name sinks driver_net sizes} {
+  if {![llength $sizes]} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    return 0
+  }
+  set rest [lassign $sizes size]
+  set parts [expr {max(1, round([llength $sinks] / double($size)))}]
+  set index 0
+  set count 0
+  foreach part [split_sinks $sinks $parts] {
+    set net [trunk_buffer ${name}_$index {*}[nearest_sink $part {*}[centre $part]] $driver_net]
+    incr count [expr {1 + [build_tree ${name}_$index $part $net $rest]}]
+    incr index
+  }
+  return $count
+}
+
+# clk_smp tree
+# We build the whole tree ourselves, so that every register is the same
+# number of clkbuf_16 stages from the mux (root, repeater, tap and leaf)
+# whatever its distance. At ss a clkbuf_16 stage takes about 0.5 ns with
+# 0.25 pF of load and over 1 ns with 0.8 pF, while the wire's own RC on met3
+# and met4 is small, so each net is kept short and the sinks are split by
+# count to keep the loads of each level alike. Each tap has a repeater of its
+# own halfway from the root, so that a root net spans at most half the die
+# and a repeater drives one wire. The tree builder's own trees had three
+# levels below a tap of 200 sinks, one more than needed.
+set root_count 4
+set tap_size 200
+set leaf_size 28
+lassign [$mux getLocation] root_x root_y
+set ::clock_smp_taps {}
+set buffer_count 0
+set tap_count 0
+set section 0
+foreach section_sinks [split_sinks $sinks $root_count] {
+  set root_trunk [trunk_buffer clock_smp_root_$section $root_x $root_y $root_net]
+  incr buffer_count
+  set taps [expr {max(1, round([llength $section_sinks] / double($tap_size)))}]
+  set tap 0
+  foreach part [split_sinks $section_sinks $taps] {
+    lassign [centre $part] part_x part_y
+    set halfway [nearest_sink $sinks [expr {($root_x + $part_x) / 2}] [expr {($root_y + $part_y) / 2}]]
+    set repeater [trunk_buffer clock_smp_repeater_${section}_$tap {*}$halfway $root_trunk]
+    incr buffer_count [expr {1 + [build_tree clock_smp_tap_${section}_$tap $part $repeater [list [llength $part] $leaf_size]]}]
+    lappend ::clock_smp_taps clock_smp_tap_${section}_${tap}_0_buffer
+    incr tap
+  }
+  incr tap_count $taps
+  incr section
+}
+# Gate roots
+# Gates within 150 um of each other share a root buffer at the mux, which
+# drives one wire to them, so that a gate is clocked as early as the
+# registers' roots allow. A gate of over 400 flops has a branch one level
+# deeper than the rest, and a root of its own. On the mux output itself it
+# slowed the mux, and so every sink, by 0.6 ns at ss.
+proc gate_fanout {iterm} {
+  return [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]]
+}
+
+set gate_groups {}
+foreach iterm [lsort -command compare_x $gate_pins] {
+  lassign [[$iterm getInst] getLocation] x y
+  set placed 0
+  for {set group 0} {$group < [llength $gate_groups]} {incr group} {
+    lassign [lindex $gate_groups $group] group_x group_y members
+    if {abs($x - $group_x) < 150 * $micron && abs($y - $group_y) < 150 * $micron && [gate_fanout $iterm] <= 400
+        && [gate_fanout [lindex $members 0]] <= 400} {
+      lset gate_groups $group 2 [concat $members [list $iterm]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend gate_groups [list $x $y [list $iterm]]
+  }
+}
+set group 0
+foreach gate_group $gate_groups {
+  set gate_root [trunk_buffer clock_smp_root_gates_$group $root_x $root_y $root_net]
+  foreach iterm [lindex $gate_group 2] {
+    $iterm disconnect
+    $iterm connect $gate_root
+  }
+  incr buffer_count
+  incr group
+}
+
+# Gated branches
+# A gate drives a buffer beside it for every 280 flops, and each of those a
+# leaf for every 28, since the sdlclkp_4 gave a 1.8 ns edge on 0.4 pF at
+# ss. The gate then sits where a repeater would, with as many stages below
+# it as a tap, and the post-tree script delays the early ones.
+set ::clock_smp_gates {}
+set gate_index 0
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  lappend ::clock_smp_gates [$gate getName]
+  set gated {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend gated [list $load {*}[[$load getInst] getLocation]]
+    }
+  }
+  incr buffer_count [build_tree clock_smp_gate_$gate_index $gated [[$gate findITerm GCLK] getNet] [list 280 $leaf_size]]
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_smp_gate_${gate_index}_\\d+_buffer\$" [$inst getName]]} {
+      $inst setLocation {*}[$gate getLocation]
+    }
+  }
+  incr gate_index
+}
+utl::info FLW 945 "clk_smp tree: [llength $sinks] register sinks on $tap_count taps and [llength $gate_pins] clock gates, $buffer_count clkbuf_16."
+
+global_connect
+
+# The root cells and the tree have to be legal before the tree builder
+# places the clk_lnk tree, and stay where they are after.
+detailed_placement
+foreach port {clk_smp clk_lnk} {
+  [port_cell $port *mux2*] setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_smp_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Tree builder nets
+# The builder makes only the clk_lnk tree.
+set lnk_net [[[port_cell clk_lnk *mux2*] findITerm X] getNet]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$lnk_net getName]]]
 
 # Clock wires
 # The clock is routed on met3 and met4, whose resistance is a sixth of met1's.

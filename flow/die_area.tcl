@@ -40,7 +40,9 @@ foreach inst [$block getInsts] {
 if {[llength $banks] != 8} {
   utl::error FLW 901 "Expected 8 SRAM banks, found [llength $banks]."
 }
-set placed_area [expr {$logic_area + $scan_area}]
+# Placement adds port and repair buffers and upsizes cells. The allowance is
+# the growth measured on a placed run, so that 46% holds after placement.
+set placed_area [expr {($logic_area + $scan_area) * (1.0 + $::env(REPAIR_ALLOWANCE))}]
 
 # Taps take a fixed share of every row
 set tap [$db findMaster $::env(TAP_CELL_NAME)]

@@ -52,6 +52,28 @@ proc met5_bands {x1 x2 centers reach} {
 
 # Regular grid, cut over the south row where the ring straps go
 set cuts [met5_bands $row_left $row_right [list $ground_side $power_side] $reach]
+
+# The strip between an upright bank and the core edge behind it is a
+# keep-out 10 to 17 um tall, less than the met5 pitch, so a met4 strap piece
+# there may find no met5 strap of its net. The strip gets no met4 straps, and
+# its rails are fed from the channels beside it.
+set met4 [[[ord::get_db] getTech] findLayer met4]
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R0 R180 MX MY}} {
+    set box [$inst getBBox]
+    if {[$box yMin] > $core_middle} {
+      set low [$box yMax]
+      set high [$core yMax]
+    } else {
+      set low [$core yMin]
+      set high [$box yMin]
+    }
+    lappend cuts [odb::dbObstruction_create $block $met4 [expr {[$box xMin] - $halo}] $low \
+      [expr {[$box xMax] + $halo}] $high]
+  }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins

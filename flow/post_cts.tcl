@@ -1,136 +1,163 @@
-# SRAM clock pins on the register tree, then timing repair in both modes
+# SRAM clock pins and branch balance on the built tree, then timing repair in both modes
 
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# Each bank's clk0 joins the leaf net that clocks most of the flops driving
-# its address, data and control pins. Launch and capture then share every
-# buffer but the last wire, and hold at the SRAM inputs needs few buffers.
-foreach name $::sram_banks {
-  set sram [$block findInst $name]
-  set leaves [dict create]
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if {![regexp {^(addr0|din0|csb0|web0)} [get_property $pin lib_pin_name]]} {
-      continue
-    }
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      if {[sta::object_type $start] ne "Pin"} {
-        continue
-      }
-      set flop [sta::sta_to_db_inst [get_cells -of_objects $start]]
-      set clock_pin [$flop findITerm CLK]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-      }
-      dict incr leaves [[$clock_pin getNet] getName]
-    }
-  }
-  if {![dict size $leaves]} {
-    utl::error FLW 941 "No input flop of $name found on a clock net."
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  [$sram findITerm clk0] connect [$block findNet $leaf]
-  utl::info FLW 941 "$name clk0 on $leaf with [dict get $leaves $leaf] of its input flops."
-}
-
-# The resizer refuses to edit while its parasitics predate the new pins.
-estimate_parasitics -placement
-
-# Balancing buffers
-# The builder pads the register tree with chains of delay buffers to meet
-# its own estimate of the gated branches, which overshot by 0.7 ns at ss.
-# We take the chains out, since the gates are fed afresh below.
-# Note that remove_buffers with no names strips every buffer of the design.
-set padding [lmap cell [get_cells -quiet delaybuf_*] {get_full_name $cell}]
-if {[llength $padding]} {
-  remove_buffers {*}$padding
-}
-
-# Gate branches
-# The builder feeds the clock gates from a tree of their own, balanced as if
-# each gate were a macro, which put three buffers and long wires ahead of
-# every gate and made the gated flops the latest by 1 ns at ss. We drop that
-# tree and feed the gates from the root instead, through one buffer at each
-# group of gates. Note that the gates then clock about 2 ns before the
-# registers that launch their enables, and the enable paths lose that much.
-set mux [port_cell clk_smp *mux2*]
-set gate_pins {}
-set feed {}
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lappend gate_pins [$inst findITerm CLK]
-  set driver [[$inst findITerm CLK] getNet]
-  while {1} {
-    set source ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq "" || $source eq $mux || ![string match *clkbuf* [[$source getMaster] getName]]} {
-      break
-    }
-    dict set feed [$source getName] 1
-    set driver [[$source findITerm A] getNet]
-  }
-}
-if {[dict size $feed]} {
-  remove_buffers {*}[lmap name [dict keys $feed] {string map {\\ {}} $name}]
-}
-estimate_parasitics -placement
-
-# Root buffers
-# The mux2_8 drove the wire from the northeast corner to the first tree
-# buffers with a 0.7 ns edge at ss. One clkbuf_16 beside it takes the
-# register tree and another the gate branches.
-set micron [$block getDbUnitsPerMicron]
 proc pin_name {iterm} {
   return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
-proc microns {x y} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-}
-set root_net [[$mux findITerm X] getNet]
-set register_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm getInst] ne $mux && [lsearch -exact $gate_pins $iterm] < 0} {
-    lappend register_loads [pin_name $iterm]
-  }
-}
-lassign [$mux getLocation] x y
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$root_net getName] -load_pins $register_loads \
-  -location [microns $x $y] -buffer_name clock_smp_root
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$root_net getName] \
-  -load_pins [lmap iterm $gate_pins {pin_name $iterm}] \
-  -location [microns $x $y] -buffer_name clock_smp_gate_root
 
-# One buffer at each group of gates, a group being the gates within 300 um
-# of their western neighbour.
-set gates [lsort -integer -index 1 [lmap iterm $gate_pins {
-  list $iterm [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]
-}]]
-set groups {}
-set group {}
-set last ""
-foreach gate $gates {
-  if {$last ne "" && [lindex $gate 1] - $last > 300 * $micron} {
-    lappend groups $group
-    set group {}
+# SRAM clock pins
+# Each bank's clk0 gets a leaf buffer of its own beside the register nearest
+# the pin, fed from that register's tap, so that it lands with the leaves.
+# On a leaf net the pin's wire made clk0 the latest sink by 0.2 ns at ss,
+# and a buffer fed from the tap of the bank's input flops loaded that tap
+# with a long wire and delayed the whole tree. The pins face keep-outs, so
+# the legalizer would move a buffer placed at the pin itself far away.
+set bank_index 0
+foreach name $::sram_banks {
+  set sram [$block findInst $name]
+  set pin [[$sram findITerm clk0] getBBox]
+  set spot [nearest_sink $::clock_smp_sinks [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  foreach sink $::clock_smp_sinks {
+    if {[lrange $sink 1 2] eq $spot} {
+      set leaf [[lindex $sink 0] getNet]
+      break
+    }
   }
-  lappend group $gate
-  set last [lindex $gate 1]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set sram_net [trunk_buffer clock_smp_sram_$bank_index {*}$spot $tap_net]
+  [$sram findITerm clk0] connect $sram_net
+  utl::info FLW 941 "$name clk0 on a leaf buffer fed from [$tap_net getName]."
+  incr bank_index
 }
-lappend groups $group
-foreach group $groups {
-  set x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 1}]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[[lindex $group 0 0] getNet] getName] \
-    -load_pins [lmap gate $group {pin_name [lindex $gate 0]}] -location [microns $x $y] -buffer_name clock_smp_gate_group
+
+# Propagated clocks
+# The SDC counts port delays from the mean clock arrival once the tree
+# exists, so it is read again now. SDC_FILE is unset at this stage.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register clock pins below a net, through the builder's buffers
+proc clock_sinks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
 }
-utl::info FLW 943 "Clock gates fed in [llength $groups] groups, [dict size $feed] buffers of their own tree removed."
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Branch balance
+# Every register and gate branch has about the same number of stages, but
+# at ss the taps of the east column, close to the root, lead the far ones
+# by up to 0.8 ns because the far repeaters drive long wires, and a gated
+# branch leads or lags by its gate and the spread of its flops. Each early
+# tap, gate or SRAM clock buffer gets clkbuf_16 stages in front of it,
+# about 0.3 ns each, until its flops land with those of the latest tap. A
+# gate's enable path is then shortened by no more than its own branch. The
+# coder's gated branches, 2 mm from the root, stay the latest by 0.25 ns at
+# ss, since aligning the taps to them put the latest tap 0.15 ns over the
+# insertion limit.
+set_case_analysis 0 [get_ports test_mode]
+set branches {}
+foreach name $::clock_smp_taps {
+  lappend branches [list $name A X]
+}
+foreach name $::clock_smp_gates {
+  lappend branches [list $name CLK GCLK]
+}
+for {set index 0} {$index < $bank_index} {incr index} {
+  lappend branches [list clock_smp_sram_${index}_buffer A X]
+}
+set delay_count 0
+foreach step {0.4 0.3} {
+  set means {}
+  foreach branch $branches {
+    lassign $branch name input output
+    set inst [$block findInst $name]
+    dict set means $name [mean [lmap iterm [clock_sinks [[$inst findITerm $output] getNet]] {arrival $iterm}]]
+  }
+  set latest_branch [tcl::mathfunc::max {*}[lmap name $::clock_smp_taps {dict get $means $name}]]
+  foreach branch $branches {
+    lassign $branch name input output
+    set time [dict get $means $name]
+    set stages [expr {int(round(($latest_branch - $time) / $step))}]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay_net [trunk_buffer clock_smp_delay_$delay_count $x $y [[$inst findITerm $input] getNet]]
+      [$inst findITerm $input] disconnect
+      [$inst findITerm $input] connect $delay_net
+      incr delay_count
+    }
+    utl::info FLW 949 [format "%s: flops at %.3f ns against %.3f ns, %d stages added." $name $time $latest_branch $stages]
+  }
+  estimate_parasitics -placement
+}
+
+# Leaf trim
+# A whole stage is too coarse for the last 0.3 ns, and the leaves of one
+# branch differ by their loads. Each leaf whose earliest flop leads that
+# target by more than 0.05 ns drops a size (clkbuf_8, then clkbuf_4), each about 0.1
+# to 0.3 ns slower, as long as its edge stays under 0.4 ns.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clock_smp_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]
+        && ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach size {8 4} {
+  set earliest {}
+  foreach inst $leaves {
+    dict set earliest $inst [tcl::mathfunc::min {*}[lmap iterm [clock_sinks [[$inst findITerm X] getNet]] {arrival $iterm}]]
+  }
+  set trimmed 0
+  foreach inst $leaves {
+    set slew [get_property [get_pins [pin_name [$inst findITerm X]]] slew_max]
+    if {[dict get $earliest $inst] < $latest_branch - 0.05 && $slew < 0.2 * $size / 4} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+      incr trimmed
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 950 [format "%d leaves down to clkbuf_%d against %.3f ns." $trimmed $size $latest_branch]
+}
+unset_case_analysis [get_ports test_mode]
 
 # Single-load buffers
 # The builder puts its root buffer next to the first buffer of the tree, and
@@ -156,14 +183,6 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk_smp
 report_clock_latency -clock clk_lnk
-
-# Port budgets
-# The SDC counts port delays from the mean clock arrival once the tree
-# exists, so it is read again now. SDC_FILE is unset at this stage.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Timing repair
 repair_timing_helper
