@@ -59,7 +59,7 @@ the live settings, because coding runs up to a record behind the input.
      - spine
    * - Bit-plane lanes
      - clk_smp
-     - ``LANES`` lanes (default 4), each takes one plane a cycle with its
+     - ``LANES`` lanes (3 as built), each takes one plane a cycle with its
        all-zero flag
      - spine
    * - Packer
@@ -73,8 +73,9 @@ the live settings, because coding runs up to a record behind the input.
        output stream
      - east column
 
-``LANES`` is the only sizing parameter. Values from 3 to 6 are allowed, and
-it is fixed after trial synthesis.
+``LANES`` is the only sizing parameter. Values from 3 to 6 are allowed. The
+first synthesis gave 41,492 cells at four lanes and 38,656 at three, the
+nearer to the planned 34,000, so the design is built with three.
 
 Corner-turn memory
 ------------------
@@ -168,11 +169,14 @@ Pelite-BPC interface, section Output frames.
 Unit pipeline
 -------------
 
-We count cycles from the rising edge of ``clk_smp`` at which the SRAMs
-register the address of a block's fourth read (edge 0). The read data
-leaves the macros after the falling edge, and with an empty pipeline the
-block moves one stage per edge until its header byte is written into the
-FIFO at edge 7.
+We count ``clk_smp`` edges from the one at which the SRAMs register the
+address of a block's fourth read (edge 0), as the latency assertions do.
+The read sequencer raises a read combinationally, and each bank wrapper
+registers it beside its macro one edge earlier, at edge -1 (``select_n``,
+``write_n`` and ``address`` in ``pelite_sram_bank``). The read data leaves
+the macros after the falling edge that follows edge 0. From there an empty
+pipeline moves the block one register stage per edge, and the FIFO entry
+that holds its header byte is written at edge 7.
 
 .. list-table:: Stages from the last read to the FIFO
    :header-rows: 1
@@ -183,49 +187,81 @@ FIFO at edge 7.
      - Cycles a block stays
    * - 0
      - read
-     - SRAM address and control (the block's reads at full input rate
-       fall on edges -6, -4, -2 and 0)
-     - 4 read cycles
+     - the SRAM input registers in every macro, and the block buffer's
+       landing flops (channel, quarter and last flag of the read)
+     - 4 read cycles, registered at edges -6, -4, -2 and 0 at the full
+       input rate unless the credit holds the fourth read back
    * - 1
-     - read rotator
-     - block buffer, one quarter of 16 samples per read
+     - block buffer
+     - one quarter register of 16 samples behind its own clock gate,
+       loaded from ``dout0`` through the read rotator alone, and the
+       block's fill flags
      - until the magnitude register takes the block
    * - 2
-     - sign-magnitude
-     - magnitude register, 64 magnitudes of 16 bits and 64 signs
-     - the block's lane steps plus one
+     - sign-magnitude and exponent
+     - magnitude register: 64 magnitudes of 16 bits, 64 signs, the OR of
+       the magnitudes, the OR of the signs and ``e``, all behind one clock
+       gate
+     - ``ceil(P / LANES)`` cycles (at least one), because the next block
+       is loaded at the edge of the last lane step
    * - 3
-     - exponent
-     - ``e`` and ``P``, from the OR of the magnitudes and the
-       descriptor's floor
-     - 1
-   * - 4
      - planes
-     - ``LANES`` plane registers, each with its all-zero flag
-     - one lane step a cycle, ``ceil(P / LANES)`` steps (at least one)
-   * - 5
+     - ``LANES`` plane registers, each with its all-zero flag and valid
+       bit, and beside them the step's own fields (first step, header-only
+       block, last step of the record, next plane zero, ``e`` and the
+       step's byte bound)
+     - one lane step a cycle
+   * - 4
      - tokens
-     - the header byte and the step's tokens with their lengths
+     - token register: each lane's token byte and plane, the number of
+       literals and run bytes in front of each token, the step's byte
+       length, and the run count carried to the next step
+     - one lane step a cycle
+   * - 5
+     - compaction
+     - step register: the header byte and the step's tokens at consecutive
+       byte positions (unused bytes read 0xFF), with the step's length and
+       its pad and last flags
      - one lane step a cycle
    * - 6
-     - merge
-     - packer accumulator and byte offset
-     - one lane step a cycle, waits while the accumulator lacks room
+     - packer
+     - packer accumulator (eight words, each step written at the byte
+       offset), the byte offset and the occupancy
+     - a step waits while the accumulator lacks room, and a block's first
+       step also until at most 15 bytes are in front of it (at
+       ``LANES`` = 3), so that its header leaves in the next entry
    * - 7
-     - write
-     - one FIFO entry (two words)
+     - FIFO write
+     - one FIFO entry (kind, a valid flag for each half and two words) and
+       the write pointer. The words come straight from the accumulator
+       through a word select, with no register between.
      - one entry a cycle
 
-A worst-case block takes five lane steps with four lanes, so it holds the
-magnitude register for six cycles, under the eight that the input needs to
-deliver a block. The packer is slower than the lanes. It drains at most two
-words a cycle, so 154 bytes take it 9.6 cycles, and the link, at 15.4
-cycles a block, is slower again. With worst-case data the link sets the
-pace through the FIFO.
+The exponent is found in the same cycle as the magnitudes, from their OR.
+``P`` and the plane selects are decoded from ``e`` and the record's floor
+in front of the plane registers, so neither has a stage of its own. The
+header byte itself is formed from ``e`` in the compaction stage. Its entry
+can leave at edge 7 because its word is complete as soon as the block's
+first step is in the accumulator. A block with planes starts with at least
+10 bytes, and a header-only block is padded to the word boundary. A
+record's header entry goes ahead of its data entries, and with an empty
+pipeline it has left long before, when the read sequencer took the
+record's descriptor.
+
+With ``LANES`` = 3, as synthesized, a worst-case block (``P`` = 17) takes
+six lane steps and holds the magnitude register for six cycles, under the
+eight that the input needs to deliver a block. The packer is slower than
+the lanes. It writes at most two words a cycle, so 154 bytes take it 9.6
+cycles, and the link, at 15.4 cycles a block, is slower again. With
+worst-case data the link sets the pace through the FIFO.
 
 The bound of 10 cycles leaves three cycles of queueing on top of the seven
-of an empty pipeline, and the read credit keeps any block from using more.
-The assertion checks the bound, not this split into stages.
+of an empty pipeline. The read credit holds a block's fourth read until
+the bytes and FIFO entries in front of it can clear within the bound with
+one cycle to spare. The latency assertions in the coder
+(``header_latency``, and ``second_header_latency`` for a second header in
+a two-word entry) check the bound on every block, not this split into
+stages.
 
 Flow control and the latency bound
 ----------------------------------
@@ -235,8 +271,9 @@ Flow control runs back from the FIFO. The packer takes a whole lane step
 room for it, and otherwise stalls the lanes. The lanes stall the magnitude
 register, and the magnitude register the block buffer.
 
-The read sequencer starts a block's four reads only when the read credit
-allows. The credit holds this bound, which an assertion in the RTL checks
+The read sequencer starts a block's first three reads as soon as its row is
+written and the block buffer is free, and holds the fourth until the read
+credit allows. The credit holds this bound, which an assertion in the RTL checks
 on every block in every simulation:
 
 - The FIFO entry that holds a block's header byte is written at most 10
@@ -262,7 +299,7 @@ a block.
    * - Worst-case record, L = 64
      - 154 words plus 2 against 160 in 128 cycles (97.5%)
    * - Lanes
-     - ceil(17 / LANES) cycles a worst block (5 at LANES = 4)
+     - ceil(17 / LANES) cycles a worst block (6 at LANES = 3)
    * - Packer output
      - up to 2 words a ``clk_smp`` cycle
 
@@ -751,47 +788,81 @@ RTL's author, and it compares every output word with the model.
      - Stimulus
      - Checks
    * - workload
-     - at least eight worst-case records of 512 (every block at ``e = 16``
-       with no zero plane), then a change to records of 64, at the full
-       input rate with two shots an average (each record's L beats follow
-       L idle cycles), link always ready
+     - eight worst-case records of 512 (every block at ``e = 16`` with no
+       zero plane), then 32 worst-case records of 64, at the full input
+       rate with two shots an average (each record's L beats follow L idle
+       cycles), link always ready
      - Every word is checked. ``FIGURE stall_cycles`` (cycles with
        ``s_axis_tvalid`` high and ``s_axis_tready`` low) must be 0 and
-       ``FIGURE blocks`` at least 512, and ``FIGURE cycles`` and the peak
-       ring occupancy are printed. The run fails when the delay from a
-       record's last beat to its trailer keeps growing at a constant
+       ``FIGURE blocks`` at least 512, and ``FIGURE cycles`` and the largest
+       number of closed records waiting for the link (``FIGURE
+       peak_records_waiting``) are printed. The run fails when the delay
+       from a record's last beat to its trailer keeps growing at a constant
        length, for 512 and for 64.
-   * - random
-     - random data, floors and lengths, gaps in ``s_axis_tvalid``, and
-       ``m_axis_tready`` low in stretches
+   * - random, seeds 1 and 2
+     - 36 records of random data, floor fields (some of 17 to 31, which
+       count as 16) and lengths, gaps in ``s_axis_tvalid``, and
+       ``m_axis_tready`` low in stretches. The seed also sets the
+       ``clk_lnk`` phase.
      - every word
    * - config
      - floor and length changes in every gap at the shortest record
        period, configuration beats inside records and while the ingest
-       drops beats
+       drops beats, and one-block records back to back against a stalled
+       link until the ring and the descriptor queue fill
      - every word, the header fields
    * - framing
-     - early last, early first, both flags, missing last, beats before a
-       first flag
+     - early last, early first, both flags, missing last, beats past the
+       length, beats before a first flag
      - every word, the status bits
    * - zeros
-     - all-zero rows and header-only blocks at every byte offset
-     - every word, with the latency assertion active
+     - all-zero records, header-only blocks at floor 16 and after every
+       byte offset in the word, random mixes at several floors
+     - every word
    * - reset_smp
-     - ``rst_smp_n`` at its minimum length, in mid-traffic, with
-       ``m_axis_tready`` low, in each cycle of a pointer crossing, and a
-       beat offered in the first cycle after the reset ends
+     - ``rst_smp_n`` at its minimum length in mid-traffic, with
+       ``m_axis_tready`` low and the FIFO full, during a zero fill, at
+       random moments under backpressure, and a beat offered in the first
+       cycle after the reset ends
      - the pending beat, the aborted trailer, the next whole frame
    * - reset_lnk
-     - ``rst_lnk_n`` at its minimum length at a header, mid-block and at a
-       trailer, with ``s_axis_tvalid`` high
-     - the next frame is whole and matches the model
+     - ``rst_lnk_n`` at its minimum length at a header, mid-block, at a
+       trailer held off by the link, between the two words of an entry,
+       and with ``s_axis_tvalid`` high
+     - ``s_axis_tready`` falls for the flush, and the next frame is whole
+       and matches the model
    * - reset_both
-     - both resets together at their minimum lengths, from a random start
-       state
+     - both resets together at their minimum lengths from random points in
+       traffic, the release moved by 2.3 ns a round so that it falls in
+       every cycle of a pointer crossing
      - the first frame after both handshakes
+   * - vectors
+     - the model's mixed case (``tests/cases/mixed.in.hex``) beat for
+       beat: every record length, several floors, worst-case, sparse and
+       all-zero rows, configuration beats with framing flags, cut, short
+       and unterminated records, with ``m_axis_tready`` random
+     - every output word and ``m_axis_tlast`` against the model's output
+       file (``mixed.out.hex``) in order, the word count, and the
+       testbench's own frames against the same file
+   * - test_mode
+     - ``test_mode`` high with ``scan_en`` low and only ``scan_clk``
+       running, as on a tester, so the reset synchronizers are bypassed.
+       Short random records, ``rst_lnk_n`` while the port holds a word,
+       ``rst_smp_n`` with a frame open, then both resets together.
+     - The banks are deselected, so the data words are checked only for
+       their number (at most 154 a block), and the header word and the
+       trailer (all but its byte count) in full. The port rules during
+       and after each reset apply as in every run.
 
-The latency bound is an assertion in the RTL and is active in every run.
+The latency bound, the FIFO checks (no write into a full FIFO, no entry
+without its low word, no read of an empty entry) and the other checks in
+the RTL are assertions. Every bench run on the RTL executes them, but the
+mutant runs and the gate-level runs do not. Sign-off reads the RTL for its
+mutants without assertions, and the netlists do not contain them, because
+the FIFO's assertions sit inside ```ifndef SYNTHESIS`` and synthesis
+removes the coder's check logic, which drives no output. In those runs a
+fault is caught only by the testbench's own checks.
+
 The workload's activity also gives the power figure. A zero-delay
 simulation cannot show the race that the FIFO write pointer rule avoids
 after ``rst_smp_n``, so that rule rests on the 8 ns bound in the
@@ -804,5 +875,24 @@ four-state simulation (Icarus) in which no control output is unknown after
 reset, and the targets that sign-off does not measure: insertion delay,
 skew, hold-buffer area, utilization and the clock latency at each port.
 
-At this point the RTL and the testbench are being written. None of these
-runs has been made, and the layout figures above are all estimates.
+All eleven runs pass on the RTL at ``LANES`` = 3. The workload codes 768
+blocks with no stall cycle in 13,141 ``clk_smp`` cycles, and the latency
+assertions hold in every run. Coverage meets the bar of 90% of lines and
+of branches. The mutant check catches 27 of 30 mutants over all modules
+and 20 of 20 in control logic, against bars of 26 and 14. These figures
+come from the bench, coverage and mutants checks of the ``signoff``
+command.
+
+Three mutants survive. The bench's author found that none of them changes
+a word at the ports, but none is proved, because a formal proof timed out:
+
+- The read credit's byte count (``pending_bytes``) off by one. It moves a
+  read by a cycle, and ten runs compared side by side showed the same
+  output.
+- The packer's room test for a block's first step stuck at 1. Its
+  condition never arose in any run or stress run.
+- The ingest's zero-fill flag (``filling``) without a reset. The flush
+  clears it at the first edge.
+
+The gate-level runs need the final netlist and have not been made. The
+layout figures in this document are estimates where they are marked so.
