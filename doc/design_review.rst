@@ -150,6 +150,35 @@ findings are added here.
        only sample beats are dropped.
      - config run
 
-None of the runs in the last column has been made yet. The RTL and the
-testbench are being written, and R8, R9, R11 and C4 wait for the first
-placed and routed layouts.
+The bench runs in the last column pass (see the Verification section of
+the Pelite-BPC specification). C4 holds at placement with +0.207 ns on the
+half-cycle read path (run place_spine). R8, R9 and R11 wait for a routed
+layout without overflow.
+
+Layout work found one more fault of the architecture, L1. It was worked
+through the same way, with its failing case counted on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The spine is what the 2:1 outline at 46% leaves between the bank
+       rows, 177 um, or about 660 horizontal tracks on met1 and met3. The
+       placed design has 812 to 869 nets across each north-south cut
+       through its middle, mostly the coder's 1,024-bit pipeline and the
+       SRAM data, so global routing overflows (51,121 at placement).
+     - high
+     - Open. A lower placement density, routability-driven placement and a
+       corner bank with the coder fenced into the freed east region each
+       missed (runs place_spine and place_corner). A placement by sample
+       slices, or a coder that shifts its magnitudes instead of selecting
+       planes, is the next step. The rest of the flow is run on the
+       overflowed route so that every other miss is measured.
+     - global route overflow of every run
+

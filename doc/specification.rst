@@ -483,19 +483,53 @@ Clock trees
 ``clk_smp`` enters at the northeast corner, far from the input on the west
 edge and from the banks in the middle. The stock tree would give the SRAM
 clock pins a tree of their own, and hold at the SRAM inputs would then
-cost many buffers. We therefore design the tree. After the root mux in the
-northeast region, a trunk of clock buffers runs down to the east end of the
-spine and then west along its middle to the west strip. The branches leave
-the trunk where their sinks are.
+cost many buffers. We therefore build the ``clk_smp`` tree ourselves
+(``flow/cts.tcl``), so that every register is the same number of
+``clkbuf_16`` stages from the root mux whatever its distance:
 
-Each bank's ``clk0`` pin is on the same branch as the spine flops beside it
-that drive its pins (address, data and controls; the byte mask is tied
-high). The launch
-and the SRAM capture then see nearly the same latency, and hold at the
-SRAM inputs needs few buffers. The read registers capture half a cycle
-after the falling-edge launch, so their hold margin is large. The ``clk0``
-pins of the north banks are 41 µm up their control channels, and those of
-the south banks sit on the spine edge next to their data channels.
+.. list-table:: clk_smp tree
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Where
+   * - root
+     - 4, one for each quarter of the sinks
+     - beside the root mux
+   * - repeater
+     - one for each tap
+     - halfway from the root to its tap
+   * - tap
+     - 12, about 200 sinks each
+     - at the centre of its sinks
+   * - leaf
+     - one for every 28 sinks
+     - at the centre of its sinks
+
+At the slow corner a ``clkbuf_16`` stage takes about 0.5 ns with 0.25 pF
+of load and over 1 ns with 0.8 pF, while the wire on met3 and met4 adds
+little, so every net is kept short and the sinks are split by count, which
+keeps the loads of each level alike. The clock gates hang on root buffers
+of their own, shared by gates within 150 µm, and each gate drives a buffer
+for every 280 flops and a leaf for every 28, so a gated branch has as many
+stages below the root as a tap. After the tree, the post-tree script
+measures the mean arrival of every tap, gate branch and SRAM buffer and puts
+``clkbuf_16`` stages in front of the early ones until they land with the
+latest tap, then trims leaves that are still early to smaller buffers.
+This balance feeds each gate no earlier than the registers that launch its
+enable, so the enable paths keep their cycle. The tree builder makes only
+the ``clk_lnk`` tree.
+
+Each bank's ``clk0`` pin has a leaf buffer of its own beside the register
+nearest the pin, fed from that register's tap, which is the tap of the
+spine flops beside the bank that drive its pins (address, data and
+controls; the byte mask is tied high). The launch and the SRAM capture
+then see nearly the same latency, and hold at the SRAM inputs needs few
+buffers. On a leaf net the pin's own wire made ``clk0`` the latest sink by
+0.2 ns at the slow corner. The read registers capture half a cycle after
+the falling-edge launch, so their hold margin is large. The ``clk0`` pins
+of the north banks are 41 µm up their control channels, and those of the
+south banks sit on the spine edge next to their data channels.
 
 The port registers of each stream sit on one branch: the ingest register
 and the ``s_axis_tready`` flop in the west strip, the output register, its
