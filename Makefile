@@ -106,10 +106,15 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
 	$(ORFS) do-gds
 	touch $@
 
-# Sign-off of the final layout, then the project's own checks
+# Sign-off of the final layout, then the project's own checks, which run
+# whatever the verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/final.done
-	signoff run signoff/pelite_bpc.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check-scan check-fourstate check-clock
+	@status=0; \
+	signoff run signoff/pelite_bpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-fourstate check-clock check-floorplan \
+	  CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # Floorplan and scan check on the placed database, utilization included.
 # CHECK_ODB names another database to check.

@@ -8,8 +8,10 @@ source $::env(FLOW_DIR)/global_route.tcl
 # stage after it. The block still overflows (see runs/README.rst), so we
 # route with the overflow and let detailed routing, the GDS and sign-off
 # measure every miss. The overflow stands in signoff/pending with its count.
+# Past the first few congestion passes each pass took minutes and the
+# overflow no longer fell, so the router gets five.
 pin_access
-global_route -allow_congestion -congestion_iterations 30 -verbose \
+global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 set_propagated_clock [all_clocks]

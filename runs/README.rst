@@ -71,7 +71,41 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - not run
      - 411,727 placed
 
+   * - place_spine
+     - 9c247f4
+     - global route (overflow)
+     - 45,231 placed
+     - +0.207 (worst of both clocks)
+     - 0
+     - +0.080 at placement
+     - 51,121 at placement, 75,374 after the trial tree
+     - not run
+     - 416,089
+   * - place_corner
+     - 9c247f4 with the corner-bank floorplan
+     - global route at placement
+     - 45,102 placed
+     - +0.286 (worst of both clocks)
+     -
+     - not run
+     - 49,899 at placement
+     - not run
+     - 411,640
+   * - place_fence
+     - the same with the coder fenced
+     - global route at placement (stopped)
+     - 49,063 placed
+     - -11.57 before repair
+     -
+     - not run
+     - over 50,000, stopped
+     - not run
+     - 457,774
+
 Records: ``synthesis_lanes.rst`` (the lane count), ``place_lanes3.rst``
 (the first placed run on the spine floorplan), ``place_allowance.rst`` (the
 die sized for placement growth, stopped at the power grid),
-``cts_trial.rst`` (the first clock tree and global route).
+``cts_trial.rst`` (the first clock tree and global route),
+``place_spine.rst`` (the die sized for placement growth and why the spine
+overflows), ``place_corner.rst`` (the corner-bank floorplan, with and without
+a coder fence, rejected).

@@ -242,6 +242,32 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1 -sort_by_sla
 puts "Worst hold slack: [ns $worst_hold] ns at $worst_endpoint"
 record hold_slack_ns design [ns $worst_hold] "" report $worst_endpoint
 
+# Hold between the two trees
+# In shift mode one clock drives both trees, so the functional paths between
+# them are hold-checked against the difference of the trees' insertion
+# delays. They are reported on their own, in each direction.
+if {$mode eq "shift"} {
+  foreach {from to} {clk_smp clk_lnk clk_lnk clk_smp} {
+    set launch [get_cells -of_objects [dict get $domain_sinks $from]]
+    set capture [get_cells -of_objects [dict get $domain_sinks $to]]
+    set lowest ""
+    foreach path [find_timing_paths -path_delay min -from $launch -to $capture -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$lowest eq "" || $slack < $lowest} {
+        set lowest $slack
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$lowest eq ""} {
+      puts "Hold from the $from tree to the $to tree: no path."
+      record tree_hold_slack_ns "$from to $to" "" 0 report "no path"
+      continue
+    }
+    puts "Hold from the $from tree to the $to tree: [ns $lowest] ns at $endpoint"
+    record tree_hold_slack_ns "$from to $to" [ns $lowest] 0 [expr {$lowest >= 0 ? "pass" : "FAIL"}] $endpoint
+  }
+}
+
 # SRAM input pins
 # Their hold figures rest on the typical view at every corner, so they are
 # estimates at ss and ff.

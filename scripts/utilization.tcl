@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$inst isPlaced]} {
     continue
   }
+  # Filler and decap cells of the routed layout fill space, not logic
+  if {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap)_} [$master getName]]} {
+    continue
+  }
   set box [corners [$inst getBBox]]
   if {[kept_out $box] > 0} {
     continue
