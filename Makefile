@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk RTL_DIR=$(abspath $(RTL_DIR))
 
-.PHONY: synth floorplan place cts grt route final signoff check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff signoff check-floorplan early clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -105,6 +105,22 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF and a timing model for
+# each corner and mode, and the constraints of both modes
+HANDOFF := build/handoff
+handoff: $(STAMPS)/final.done
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/pelite_bpc.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	for mode in func shift; do \
+	  for corner in tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95; do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	      SRAM_LIB=$(VIEWS)/$(SRAM).lib PROJECT_DIR=$(CURDIR) \
+	      openroad -exit -no_init -threads 4 flow/handoff.tcl > $(HANDOFF)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
 
 # Sign-off of the final layout, then the project's own checks, which run
 # whatever the verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

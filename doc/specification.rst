@@ -928,5 +928,22 @@ a word at the ports, but none is proved, because a formal proof timed out:
 - The ingest's zero-fill flag (``filling``) without a reset. The flush
   clears it at the first edge.
 
-The gate-level runs need the final netlist and have not been made. The
-layout figures in this document are estimates where they are marked so.
+The gate-level runs are part of the first full sign-off run, on the
+netlist of the routed layout. The layout figures in this document are
+estimates where they are marked so.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0781f91, the three-lane design that every run
+since has used. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and names it. The one open
+fault that may call for one is L1 in the Pelite-BPC design review (the
+spine's routing capacity), whose candidate fix reworks the coder's plane
+selection.
+
+The final outline is the die of run place_spine: 2,627.06 x 1,319.20 µm
+(1.991:1, 3.466 mm²), with a core of 2,606.82 x 1,297.44 µm, a spine of
+176.9 µm, a west strip of 32.7 µm and an east column of 281.5 µm. It
+follows from the cell area of this RTL by the relation in the Floorplan
+section, so it stays as long as the RTL does.
