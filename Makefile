@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk RTL_DIR=$(abspath $(RTL_DIR))
 
-.PHONY: synth floorplan place cts grt route final handoff signoff check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff picture signoff check-floorplan early clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -121,6 +121,10 @@ handoff: $(STAMPS)/final.done
 	      || { tail -5 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
+
+# Layout picture for the README and the run records
+picture: $(STAMPS)/final.done
+	klayout -b -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=build/layout.png
 
 # Sign-off of the final layout, then the project's own checks, which run
 # whatever the verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -186,10 +186,18 @@ proc move_port {name edge x openings} {
   $bpin setPlacementStatus FIRM
 }
 
+# Names of the cells and nets added for a port
+# A bracket in a name that is not a bus bit is escaped differently by the
+# netlist and the SPEF writers, and sign-off then found no parasitics on
+# those nets, so the bit index becomes part of the name.
+proc port_stem {port} {
+  return [string map {[ _ ] {}} $port]
+}
+
 # A port buffer goes inside the core next to its pin
 proc port_buffer {port} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "${port}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "[port_stem $port]_buffer"]
   set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set master [$buffer getMaster]
@@ -210,7 +218,7 @@ proc scan_source {port} {
     }
   }
   set buffer [port_buffer $port]
-  set output [odb::dbNet_create $block "${port}_buffered"]
+  set output [odb::dbNet_create $block "[port_stem $port]_buffered"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   return $output
@@ -253,7 +261,7 @@ proc scan_sink {port net} {
       return
     }
     $iterm disconnect
-    set tie_net [odb::dbNet_create $block "${port}_tie"]
+    set tie_net [odb::dbNet_create $block "[port_stem $port]_tie"]
     $iterm connect $tie_net
     remove_tie $tie_net
     set buffer [port_buffer $port]
