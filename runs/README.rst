@@ -102,10 +102,26 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - not run
      - 457,774
 
+   * - route_spine
+     - a9f7e81 (flow), 8075f04 (sign-off)
+     - GDS and a full sign-off run (SIGNOFF FAIL)
+     - 45,231 placed, 153 hold buffers added
+     - -5.931 (func, ss; tt +1.569)
+     - -1,862 (func, ss)
+     - -0.306 / -0.269 / -0.192 func, -0.402 / -0.317 / -0.200 shift (ss / tt / ff)
+     - 71,657
+     - 22 of 25 rules fail (m1.2 36,649); router's check 70,436 shorts
+     - 425,880
+
 Records: ``synthesis_lanes.rst`` (the lane count), ``place_lanes3.rst``
 (the first placed run on the spine floorplan), ``place_allowance.rst`` (the
 die sized for placement growth, stopped at the power grid),
 ``cts_trial.rst`` (the first clock tree and global route),
 ``place_spine.rst`` (the die sized for placement growth and why the spine
 overflows), ``place_corner.rst`` (the corner-bank floorplan, with and without
-a coder fence, rejected).
+a coder fence, rejected), ``route_spine.rst`` (the first full pass to GDS
+and sign-off).
+
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff
+SIGNOFF_FLAGS=--record``) and holds the main figures of the sign-off run of
+``route_spine``, against which later runs are compared.

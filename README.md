@@ -9,60 +9,96 @@ coded frames on a 64-bit AXI4-Stream at 100 MHz (`clk_lnk`). It is one flat
 hardened level, `pelite_bpc`, in sky130 (`sky130_fd_sc_hd`) with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, full scan and clock gating.
 
-![Placed design, run place_lanes3](runs/place_lanes3.png)
+![Routed layout, run route_spine](runs/route_spine.png)
 
-The picture is the placed design of run `place_lanes3`: three banks in the
+The picture is the routed layout of run `route_spine`: three banks in the
 north row, five turned banks in the south row, the logic spine between them
 and the FIFO in the east column.
 
-**Status: not signed off.** The design is placed; a first clock tree and
-global route were tried (run `cts_trial`) and miss their targets; no routed
-layout, GDS or full sign-off run exists yet. Placement figures come from
-commit 7d0b7c9, the others from the commit that adds their run record, as
-named in `runs/README.rst`.
+**Status: not signed off.** The first full pass runs from the RTL to a GDS
+and a complete `signoff` run in both modes at all three corners, but global
+routing still overflows in the spine, so the layout carries routing
+violations and the verdict is SIGNOFF FAIL. Every miss stands in
+`signoff/pending` with its figure. The figures come from runs
+`place_spine` and `route_spine`, whose layout was made at commit a9f7e81
+and signed off at 8075f04, unless the table names another run, whose commit
+`runs/README.rst` gives.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, clk_smp, ss 1.60 V 100 C, func | slack >= 0 at 12.5 ns | +0.465 ns (placed, ideal clocks) | place_lanes3 |
-| Setup, clk_lnk, ss, func | slack >= 0 at 10 ns | +0.411 ns (placed, ideal clocks) | place_lanes3 |
-| Setup, scan_clk, ss, shift | slack >= 0 at 40 ns | +14.84 ns (placed, ideal clocks) | place_lanes3 |
-| Hold at ss, tt, ff in both modes | slack >= 0 | +0.018 ns after the tree (ff), -0.87 ns at global route; not routed | cts_trial |
-| Insertion delay | <= 3.5 ns clk_smp, <= 3.0 ns clk_lnk | clk_smp 4.458 ns at ss (missed), clk_lnk 1.569 ns | cts_trial |
-| Skew within each domain | <= 0.6 ns | clk_smp 1.347 / 0.918 / 0.738 ns at ss / tt / ff (missed), clk_lnk 0.044 ns | cts_trial |
-| Hold buffers | < 8% of cell area, both modes, 3 corners | 1.03% after the tree | cts_trial |
-| Clock latency at the port registers | reported | s_axis 3.93 to 3.99 ns, m_axis 1.53 to 1.57 ns at ss | cts_trial |
-| Outline | 2:1, long edge east-west | 2572.78 x 1283.84 um (2.004:1) | place_lanes3 |
-| Utilization outside macros and halos | 46% | 56.7% (missed) | place_lanes3 |
-| Routing layers | signals li1 to met4 | not routed | |
-| Static IR drop | <= 3% per rail, 6 mW per SRAM | not run | |
+| Setup, clk_smp and clk_lnk, ss 1.60 V 100 C, func | slack >= 0 | -5.931 ns (1,960 endpoints; +1.569 at tt) | route_spine |
+| Setup, scan_clk, ss, shift | slack >= 0 at 40 ns | +13.755 ns | route_spine |
+| Hold, func, ss / tt / ff | slack >= 0 | -0.306 / -0.269 / -0.192 ns | route_spine |
+| Hold, shift, ss / tt / ff | slack >= 0 | -0.402 / -0.317 / -0.200 ns | route_spine |
+| Hold between the trees in shift mode | reported on its own | +1.493 / +1.511 ns at ss, +0.512 / +0.396 ns at ff | route_spine |
+| Insertion delay, clk_smp | <= 3.5 ns | 4.819 ns at ss routed (missed); 3.471 ns after the tree | route_spine |
+| Insertion delay, clk_lnk | <= 3.0 ns | 1.946 ns at ss | route_spine |
+| Skew within each domain | <= 0.6 ns | clk_smp 2.012 / 1.325 / 0.873 ns at ss / tt / ff routed (missed), 0.626 at ss after the tree; clk_lnk 0.121 ns | route_spine |
+| Hold buffers | < 8% of cell area, both modes, 3 corners | 0.36% (153 cells) | route_spine |
+| Clock latency at the port registers | reported | s_axis 3.40 to 3.65 ns, m_axis 1.83 to 1.95 ns at ss | route_spine |
+| SRAM input hold | reported, estimate | +0.364 ns at ss at the least (est., typical view) | route_spine |
+| Outline | 2:1, long edge east-west | 2627.06 x 1319.20 um (1.991:1), 3.466 mm2 | place_spine |
+| Utilization outside macros and halos | 46% | 46.9% placed, 48.0% routed | place_spine, route_spine |
+| Routing | no overflow, clean | overflow 71,657; 287,901 detailed-route violations (missed) | route_spine |
+| DRC, LVS, antennas | clean | 22 of 25 DRC rules fail, 924 LVS shorts, 711 antenna nets (missed) | route_spine |
+| Routing layers | signals li1 to met4 | met1 to met4 | route_spine |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | not measured: power could not run (scan port names, fixed after the run) | route_spine |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
 | Last SRAM read to first FIFO word | <= 10 cycles | RTL assertion, holds in every bench run | bench |
 | Cells | near 34,000 (limit 68,000) | 38,656 at LANES = 3 | synth_lanes3 |
-| Coverage | 90% of lines and branches | passed | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 27 of 30 and 20 of 20, 3 survivors | signoff mutants |
+| Coverage | 90% of lines and branches | passed | route_spine sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 27 of 30 and 20 of 20, 3 survivors | route_spine sign-off |
+| Bench on the synthesized and final netlists | passes | passed (gatesim) | route_spine sign-off |
+| Scan shift through every chain, final netlist | passes | passed, 8 chains of 834 to 991 flops | route_spine |
+| Four-state run after reset | no unknown control output | passed | route_spine |
 
 ## What is closed and what is open
 
-Closed: the specification, interface notes and plan review table (`doc/`),
-the reference model and its vectors (`model/`, `tests/cases/`), the RTL at
-three lanes, the testbench with its eleven runs (all passing), coverage and
-mutants, the constraints for both modes, and the flow through placement
-with the spine floorplan, power grid and eight scan chains.
+Closed:
+
+- The specification, interface notes and design review table (`doc/`),
+  the reference model and its vectors, the RTL at three lanes, frozen at
+  commit 0781f91 (specification, section RTL freeze), and the testbench
+  with its eleven runs, all passing on the RTL and on the synthesized and
+  final netlists.
+- Coverage and mutants, now also in CI.
+- Constraints for both modes, and the flow from RTL to GDS, with the die
+  sized for placement growth (46.9% at placement), the power grid, eight
+  scan chains stitched by location with a lockup latch, the designed
+  `clk_smp` tree with balanced gate branches, and hand-off views (`make
+  handoff`).
+- The first complete `signoff run` in func and shift at ss, tt and ff
+  (run `route_spine`): 19 checks pass, among them equivalence, the RTL
+  check, crossings, structure, placement, macros, grid and the SDC checks.
+- The own checks: scan shift, four-state, clock targets (with the shift-mode
+  hold between the trees on its own) and the floorplan check, each run on
+  the final database.
+- The final outline: 2627.06 x 1319.20 um.
 
 Open:
 
-- Utilization at placement is 56.7% against 46%: placement adds 23% of
-  repair and port buffers to the synthesized area. The die is to be sized
-  with that allowance.
-- The clock tree: with the SRAM clock pins moved onto the register tree,
-  clk_smp still reaches 4.46 ns of insertion and 1.35 ns of skew at ss
-  (run `cts_trial`). The trunk from the northeast root along the spine is
-  still to be built.
-- Routing: global routing of the trial overflowed (106,416) in the
-  135 um spine, so there is no routed layout, GDS, DRC, LVS, antenna, IR
-  drop or full `signoff` run yet. `signoff/pending` lists these rows.
+- Routing (design review L1): the spine between the bank rows is 177 um
+  tall and offers about 660 horizontal tracks, while 812 to 869 nets cross
+  each cut through its middle. Global routing overflows (71,657) and the
+  layout carries 287,901 routing violations, so routing, DRC, LVS and
+  antennas fail. A lower placement density, routability-driven placement,
+  and a corner bank with a coder fence were tried and missed (runs
+  `place_spine`, `place_corner`). A placement by sample slices or a coder
+  that shifts its magnitudes instead of selecting planes is next.
+- Timing and clocks on that route: setup -5.93 ns at ss, hold down to
+  -0.40 ns, clk_smp insertion 4.82 ns and skew 2.01 ns at ss, clock slew
+  over the 150 ps bar at tt, slew and capacitance misses including the
+  SRAM `dout0` load (review R9). No repair or ECO was run after routing,
+  since the route is not yet worth repairing. Right after the tree the
+  clk_smp tree gave 3.47 ns and 0.63 ns at ss, still 26 ps over the skew
+  limit.
+- Power and IR drop did not run: the scan port buffers' names held
+  brackets, which broke the parasitics of 32 nets. The names are fixed in
+  the flow after the run, and the layout has not been rebuilt with them.
+- Utilization on the routed layout is 48.0% against 46%.
+- `scan_clk` reaches the root muxes with no port buffer.
 - Three mutants survive, each found by the bench's author to change no
   port word: the credit's byte estimate off by one (it moves a read by a
   cycle, compared side by side over ten runs), the packer's first-step room
@@ -71,7 +107,10 @@ Open:
   None is proved; a formal proof timed out. Note that the mutants check
   runs without the RTL's assertions, so the latency bound cannot catch a
   mutant there.
-- RTL freeze is not declared.
+- The outline is stated here and in the specification; it is not among
+  the locked limits.
+
+`signoff/pending` lists every open sign-off item with its figure.
 
 ## Tools
 
@@ -96,21 +135,25 @@ place`), the floorplan and scan check (`make check-floorplan`) and the
 early sign-off on the placed database (`make early`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make signoff` (the whole flow to GDS, the
-`signoff` run and the own checks: `check-scan`, `check-fourstate`,
-`check-clock`). `build/` holds every result and is not committed.
+`make grt`, `make route`, `make final` (fill, reports and GDS), `make
+handoff` (GDS, abstract LEF, netlist, SPEF and timing models for each
+corner and mode, and both SDC files in `build/handoff/`) and `make signoff`
+(the whole flow to GDS, the `signoff` run, and the own checks
+`check-scan`, `check-fourstate`, `check-clock` and `check-floorplan` on the
+final database). A stage reruns when the content of its inputs changes.
+`build/` holds every result and is not committed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface notes, plan review table |
+| `doc/` | specification, interface notes, design review table |
 | `rtl/` | Verilog, one module per file, top `pelite_bpc` |
 | `tb/` | self-checking testbench (Verilator) |
 | `model/` | reference model, decoder, vector generator, credit model |
 | `tests/` | vectors written by the model, four-state testbench |
 | `constraints/` | SDC for the modes func and shift, and the flow's SDC |
-| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `flow/` | ORFS configuration by stage and the project's Tcl hooks |
 | `scripts/` | own checks: floorplan, utilization, scan shift, four-state, clock targets |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
