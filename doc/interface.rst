@@ -605,30 +605,36 @@ period, because the SRAM read path has only the low time. ``clk_smp`` and
 tree is held to 3.5 ns (``clk_smp``) and 3.0 ns (``clk_lnk``) to match the
 neighbours' trees.
 
-.. list-table:: Clock latency at the ports
+.. list-table:: Clock latency at the port registers, ns at ss / tt / ff (run route_spine)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Latency at ss, tt, ff
+     - Latency
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
      - clk_smp
-     - from the first routed layout
+     - 3.40-3.65 / 1.94-2.08 / 1.25-1.34
    * - ``s_axis_tready``
      - clk_smp
-     - from the first routed layout
+     - 3.65 / 2.08 / 1.34
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
      - clk_lnk
-     - from the first routed layout
+     - 1.83-1.95 / 1.01-1.09 / 0.66-0.72
    * - ``m_axis_tready``
      - clk_lnk
-     - from the first routed layout
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 1.83-1.95 / 1.01-1.09 / 0.66-0.72
+   * - ``scan_in``
      - scan_clk
-     - from the first routed layout
+     - 3.55-4.42 / 1.99-2.48 / 1.30-1.57
+   * - ``scan_out``
+     - scan_clk
+     - 2.29-4.16 / 1.27-2.36 / 0.83-1.52
 
-These figures are filled in from the layout, and the table stays open
-until then.
+These figures come from the project's clock-target check on the routed
+layout of run route_spine, with parasitics extracted at each corner. That
+layout still overflows its global route (see the Pelite-BPC README), so
+its ``clk_smp`` tree is 1.3 ns later at ss than the built tree was before
+routing, and the figures will move once the route is clean.
 
 **Power.** The supply pins are the met5 straps, which run east to west
 across the block, 1.6 µm wide at 27.2 µm pitch. The chip grid must line up
@@ -643,7 +649,8 @@ least the lengths given above. In test mode the reset synchronizers are
 bypassed, so the tester drives the resets directly. ``test_mode`` is
 static, and ``scan_en`` is timed to ``scan_clk``.
 
-**Hand-off views.** The Makefile builds these from the routed database.
+**Hand-off views.** ``make handoff`` builds these from the routed database
+into ``build/handoff/``, each timing model in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +674,7 @@ static, and ``scan_en`` is timed to ``scan_clk``.
      - ``pelite_bpc_CORNER.spef``
      - maximum RC at ss, nominal at tt, minimum at ff
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``func.sdc``, ``shift.sdc``
      - the block's own constraints, one for each mode
 
 With them go the hold-buffer area, the worst hold slack by corner and mode,

@@ -6,7 +6,7 @@
 # overflow.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Each pass of the router over the overflowed route takes about half an hour
-# on eight threads, and the count of violations stops falling after the
-# second, so detailed routing stops there.
+# Each pass of the router over the overflowed route took 15 to 20 minutes on
+# eight threads, and the violations stopped falling after the second pass
+# (343,808, 287,432, then 287,901), so the router ends after pass 2.
 export DETAILED_ROUTE_END_ITERATION = 2
