@@ -174,11 +174,14 @@ through the same way, with its failing case counted on the placed design.
        through its middle, mostly the coder's 1,024-bit pipeline and the
        SRAM data, so global routing overflows (51,121 at placement).
      - high
-     - Open. A lower placement density, routability-driven placement and a
-       corner bank with the coder fenced into the freed east region each
-       missed (runs place_spine and place_corner). A placement by sample
-       slices, or a coder that shifts its magnitudes instead of selecting
-       planes, is the next step. The rest of the flow is run on the
-       overflowed route so that every other miss is measured.
+     - Open. A lower placement density, routability-driven placement, a
+       corner bank with the coder fenced into the freed east region, and a
+       placement by sample slices each missed (runs place_spine,
+       place_corner and place_slices). The slices fail on the netlist's
+       shared rotator stages and sample-order OR tree, so the next step is
+       a sliced coder: one read multiplexer for each pair offset, an OR
+       chained in slice order and a balanced plane-select tree. The rest
+       of the flow is run on the overflowed route so that every other miss
+       is measured.
      - global route overflow of every run
 

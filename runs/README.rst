@@ -113,6 +113,17 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - 22 of 25 rules fail (m1.2 36,649); router's check 70,436 shorts
      - 425,880
 
+   * - place_slice1 to place_slice5
+     - 9c247f4 with sample-slice fences
+     - global route at placement
+     - 44,288 to 48,930 placed
+     - -3.78 to -15.12 before repair
+     -
+     - not run
+     - 122,254 to 280,731
+     - not run
+     -
+
 Records: ``synthesis_lanes.rst`` (the lane count), ``place_lanes3.rst``
 (the first placed run on the spine floorplan), ``place_allowance.rst`` (the
 die sized for placement growth, stopped at the power grid),
@@ -120,7 +131,7 @@ die sized for placement growth, stopped at the power grid),
 ``place_spine.rst`` (the die sized for placement growth and why the spine
 overflows), ``place_corner.rst`` (the corner-bank floorplan, with and without
 a coder fence, rejected), ``route_spine.rst`` (the first full pass to GDS
-and sign-off).
+and sign-off), ``place_slices.rst`` (placement by sample slices, rejected).
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``) and holds the main figures of the sign-off run of

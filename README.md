@@ -84,9 +84,11 @@ Open:
   each cut through its middle. Global routing overflows (71,657) and the
   layout carries 287,901 routing violations, so routing, DRC, LVS and
   antennas fail. A lower placement density, routability-driven placement,
-  and a corner bank with a coder fence were tried and missed (runs
-  `place_spine`, `place_corner`). A placement by sample slices or a coder
-  that shifts its magnitudes instead of selecting planes is next.
+  a corner bank with a coder fence, and a placement by sample slices were
+  tried and missed (runs `place_spine`, `place_corner`, `place_slices`).
+  The slices fail on the netlist's shared rotator stages and sample-order
+  OR tree, so the next step is a sliced coder, an RTL change that this
+  finding gives the reason for.
 - Timing and clocks on that route: setup -5.93 ns at ss, hold down to
   -0.40 ns, clk_smp insertion 4.82 ns and skew 2.01 ns at ss, clock slew
   over the 150 ps bar at tt, slew and capacitance misses including the
