@@ -135,4 +135,5 @@ and sign-off), ``place_slices.rst`` (placement by sample slices, rejected).
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``) and holds the main figures of the sign-off run of
-``route_spine``, against which later runs are compared.
+``route_spine`` rebuilt from a clean checkout, against which later runs are
+compared.

@@ -141,6 +141,38 @@ chains passed (1,247 shift cycles, no wrong bit), the four-state run
 passed, and utilization is 48.0% against 46% (the tree and hold buffers
 added 1.1 points to placement's 46.9%), just over the 2-point band.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run again in a fresh clone of commit 1bd6bdc, with an
+empty build folder, after the scan port buffers lost the brackets in their
+names. Synthesis, placement, the tree and the routing came out the same
+(343,808 violations after the first pass, the same worst paths), and the
+sign-off run now measured power and IR drop::
+
+   SIGNOFF FAIL pelite_bpc (not signed off): 21 passed; failed: lvs, clocks,
+   electrical; open: routing, antenna, drc, slack; not applicable: lock,
+   frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power, workload at tt
+     - 106.9 mW (SRAMs 65.9, internal 35.7, switching 23.1, clock 8.3)
+   * - Static drop, VDD / VSS
+     - 13.8 mV (0.77%) / 14.2 mV (0.79%), limit 3%, at the SRAMs of bank7
+       and bank5
+   * - Parasitics
+     - every loaded net extracted
+
+The drop is an estimate: the SRAMs' power is what their typical Liberty and
+the 6 mW a bank give, and the supplies are fed over all met5 pin shapes.
+The lock check printed N/A there because the clone has no locked limits
+beside it. The lvs, clocks and electrical items failed instead of standing
+open only because their pending rows were written after that checkout.
+
 Cause and what is next
 ----------------------
 
@@ -148,9 +180,9 @@ Everything that fails here follows from the spine's routing capacity
 (design review L1, ``place_spine.rst``): the shorts and spacing faults of
 routing, DRC and LVS, the detoured clock nets that break the clock-slew bar
 and the skew, and the long control paths that miss setup at ss. Power and
-IR drop could not run because the scan port buffers had brackets in their
-names, and the netlist and SPEF writers escape those differently. Their
-names are fixed in the scan stitching after this run.
+IR drop could not run in the first sign-off because the scan port buffers
+had brackets in their names, which the netlist and SPEF writers escape
+differently. The rebuild with the names fixed measured both.
 
 Not done in this run: antenna repair, repair after routing, and ECO. None
 of them is worth making before the global route has no overflow.

@@ -10,9 +10,10 @@ pelite_bpc,core_area_um2,3.38219e+06
 pelite_bpc,die_area_um2,3.46562e+06
 pelite_bpc,excepted_endpoints,1265
 pelite_bpc,exceptions,16
-pelite_bpc,hold_slack_ns,-0.402479
+pelite_bpc,hold_slack_ns,-0.305807
 pelite_bpc,max_delays_ns,8
 pelite_bpc,period_ns,12.5
+pelite_bpc,power_mw,106.903
 pelite_bpc,setup_slack_ns,-5.93074
 pelite_bpc,synth_cells,38656
 pelite_bpc,timed_endpoints,28733

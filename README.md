@@ -18,7 +18,10 @@ and the FIFO in the east column.
 **Status: not signed off.** The first full pass runs from the RTL to a GDS
 and a complete `signoff` run in both modes at all three corners, but global
 routing still overflows in the spine, so the layout carries routing
-violations and the verdict is SIGNOFF FAIL. Every miss stands in
+violations. `make signoff` was run again from a clean checkout of commit
+1bd6bdc and ended in SIGNOFF FAIL with 21 checks passed: routing, antenna,
+drc and slack open, and lvs, clocks and electrical failed, whose rows were
+added to `signoff/pending` after that checkout. Every miss now stands in
 `signoff/pending` with its figure. The figures come from runs
 `place_spine` and `route_spine`, whose layout was made at commit a9f7e81
 and signed off at 8075f04, unless the table names another run, whose commit
@@ -44,7 +47,8 @@ and signed off at 8075f04, unless the table names another run, whose commit
 | Routing | no overflow, clean | overflow 71,657; 287,901 detailed-route violations (missed) | route_spine |
 | DRC, LVS, antennas | clean | 22 of 25 DRC rules fail, 924 LVS shorts, 711 antenna nets (missed) | route_spine |
 | Routing layers | signals li1 to met4 | met1 to met4 | route_spine |
-| Static IR drop | <= 3% per rail, 6 mW per SRAM | not measured: power could not run (scan port names, fixed after the run) | route_spine |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.77% VDD, 0.79% VSS (est.: SRAM power from Liberty and the 6 mW a bank, supplies fed over all met5 pins) | route_spine rebuild |
+| Power, workload at tt | reported | 106.9 mW, of which 65.9 mW in the SRAMs | route_spine rebuild |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
 | Last SRAM read to first FIFO word | <= 10 cycles | RTL assertion, holds in every bench run | bench |
 | Cells | near 34,000 (limit 68,000) | 38,656 at LANES = 3 | synth_lanes3 |
@@ -96,9 +100,6 @@ Open:
   since the route is not yet worth repairing. Right after the tree the
   clk_smp tree gave 3.47 ns and 0.63 ns at ss, still 26 ps over the skew
   limit.
-- Power and IR drop did not run: the scan port buffers' names held
-  brackets, which broke the parasitics of 32 nets. The names are fixed in
-  the flow after the run, and the layout has not been rebuilt with them.
 - Utilization on the routed layout is 48.0% against 46%.
 - `scan_clk` reaches the root muxes with no port buffer.
 - Three mutants survive, each found by the bench's author to change no
