@@ -108,7 +108,7 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - 45,231 placed, 153 hold buffers added
      - -5.931 (func, ss; tt +1.569)
      - -1,862 (func, ss)
-     - -0.306 / -0.269 / -0.192 func, -0.402 / -0.317 / -0.200 shift (ss / tt / ff)
+     - -0.306 / -0.269 / -0.192 in both modes (ss / tt / ff), clean-checkout rebuild
      - 71,657
      - 22 of 25 rules fail (m1.2 36,649); router's check 70,436 shorts
      - 425,880

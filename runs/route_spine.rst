@@ -166,11 +166,15 @@ sign-off run now measured power and IR drop::
        and bank5
    * - Parasitics
      - every loaded net extracted
+   * - Hold in shift, ss / tt / ff
+     - -0.306 / -0.269 / -0.192 ns, the same paths as in func
 
 The drop is an estimate: the SRAMs' power is what their typical Liberty and
 the 6 mW a bank give, and the supplies are fed over all met5 pin shapes.
 The lock check printed N/A there because the clone has no locked limits
-beside it. The lvs, clocks and electrical items failed instead of standing
+beside it. The shift-mode hold misses from ``scan_in[1]`` in the table above came
+from that port's missing parasitics and are gone in the rebuild. The lvs,
+clocks and electrical items failed instead of standing
 open only because their pending rows were written after that checkout.
 
 Cause and what is next
