@@ -928,8 +928,9 @@ a word at the ports, but none is proved, because a formal proof timed out:
 - The ingest's zero-fill flag (``filling``) without a reset. The flush
   clears it at the first edge.
 
-The gate-level runs are part of the first full sign-off run, on the
-netlist of the routed layout. The layout figures in this document are
+The bench also passes on the synthesized netlist and on the netlist of the
+routed layout, from three random start states and from all ones (the
+gatesim check of the first full sign-off run, route_spine). The layout figures in this document are
 estimates where they are marked so.
 
 RTL freeze
