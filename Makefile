@@ -62,7 +62,8 @@ PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_cts.tcl \
 	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
-ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/tie_padding.tcl
+ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/tie_padding.tcl \
+	flow/pin_escape.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)

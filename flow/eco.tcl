@@ -76,6 +76,9 @@ foreach name [dict keys $touched] {
 utl::info FLW 960 "ECO: [dict size $touched] nets rerouted."
 global_route -end_incremental -allow_congestion
 
+# Rerouted nets at the turned banks' data pins get their escapes again.
+source $::env(FLOW_DIR)/pin_escape.tcl
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer met1 \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 

@@ -83,6 +83,22 @@ foreach site $sites {
   if {!$placed} {
     utl::error FLW 910 "No orientation of $name puts its control pins $control_edge and its data pins $data_edge."
   }
+  # A turned bank's data pins are met4 stubs 0.38 um tall on an upright
+  # edge, on the 0.68 um pitch of met3's tracks. The bank moves down by less
+  # than a pitch to put every data pin's center on a met3 track, where the
+  # pin escapes of the route stage (flow/pin_escape.tcl) step down to met3.
+  if {$data_edge eq "east" || $data_edge eq "west"} {
+    set grid [$block findTrackGrid [[$block getTech] findLayer met3]]
+    set origin [lindex [$grid getGridPatternY 0] 0]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    set pin_box [[$inst findITerm dout0\[0\]] getBBox]
+    set center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set off [expr {($center - $origin) % $pitch}]
+    if {$off != 0} {
+      $inst setLocation [dbu $x] [expr {[dbu $y] - $off}]
+      utl::info FLW 912 [format "%s moved down %.3f um to put its data pins on met3 tracks." $name [expr {$off / double($micron)}]]
+    }
+  }
   $inst setPlacementStatus FIRM
   lappend banks $inst
 }

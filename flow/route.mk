@@ -13,3 +13,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # later, so antennas are repaired on the detailed route only.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Pin escapes of the turned banks, before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_escape.tcl
