@@ -158,12 +158,77 @@ converged quickly at first and then slowly:
    * - 42
      - 176
 
-The violations left after pass 10 are mostly met1 shorts and spacing
-faults (451 of 707 markers in the pass-10 report on met1, 152 on met4),
-and most lie in the mid-band column at x = 1,000 to 1,200 um and y = 500
-to 800 um, where the global route already ran one track short and the
-coder's magnitude, lane and block-buffer registers are densest. After pass 42 176 were left, and the router was still running when this record was written.
-Antenna repair, the timing ECO, fill, the GDS and the sign-off of the band
-layout follow the detailed route and have not run. A lower placement
-density over that column is the next change to try, judged at global
-route before the next detailed route.
+The router was stopped by the end of the session during pass 45, with 176
+violations. The reports that it wrote every fifth pass place them, by
+region (x below 600 um: the northwest bank's data edge; above 2,000 um: the
+southeast bank's data edge; the rest: the band):
+
+.. list-table:: Detailed-route violations by region
+   :header-rows: 1
+
+   * - Pass
+     - Northwest bank edge
+     - Band
+     - Southeast bank edge
+   * - 5
+     - 112
+     - 2,843
+     - 82
+   * - 10
+     - 97
+     - 532
+     - 78
+   * - 20
+     - 95
+     - 37
+     - 80
+   * - 30
+     - 98
+     - 14
+     - 83
+   * - 40
+     - 98
+     - 6
+     - 79
+
+An earlier reading of the pass-10 report put most faults in the band's
+middle column; the band in fact converged, and from pass 20 on nearly all
+faults sat on the two turned banks' data edges and did not move: met4 spacing
+to the macro's obstruction at the northwest bank (90 of 98 at pass 40) and
+met4 non-sufficient metal at the southeast bank (70 of 79). A turned bank's
+data pins are met4 stubs 1.06 um long and 0.38 um tall on an upright edge,
+so a wire leaves them against met4's direction. The routes (read from a
+DEF of the reduced copy below) ran met4 upright from a via on a met3 track
+to the pin's outer end: centered on the southeast bank's edge, where a met4
+track falls, the wire overlapped each pin by 0.15 um; at the northwest bank
+the track lay 0.24 um inside the edge, 0.23 um from the obstruction.
+
+Reduced copy
+~~~~~~~~~~~~
+
+Both turned banks and the 3,252 cells within about 100 um of their data
+edges were cut out of the globally routed layout (2,227 nets), routed
+globally again and given eight detailed-route passes on three threads,
+once for each placement of the two banks:
+
+.. list-table:: Reduced copy, faults at the data edges after 8 passes
+   :header-rows: 1
+
+   * - Bank placement
+     - Faults
+   * - As placed
+     - 106
+   * - Data pins centered on met3 tracks
+     - 96 and 97 (two runs, moved down or up)
+   * - Nearest met4 track outside the edge 0.30, 0.46, 0.60, 0.76 um away
+     - 155, 73, 112, 92
+   * - Centered on met3 tracks, with pin escapes
+     - 0 after pass 4
+
+The pin escapes (flow/pin_escape.tcl, run before detailed routing and again
+in the ECO stage for rerouted nets) give each turned-bank data pin a met4
+wire from its center to 0.5 um beyond the edge and a via to met3 there,
+where the router takes the net on along the met3 track. The floorplan moves
+each turned bank down by less than one met3 pitch so that every data pin is
+centered on a track (0.03 um for the northwest bank, 0.27 um for the
+southeast bank). The next run of the route stage is recorded below.
