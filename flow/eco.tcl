@@ -76,7 +76,8 @@ foreach name [dict keys $touched] {
 utl::info FLW 960 "ECO: [dict size $touched] nets rerouted."
 global_route -end_incremental -allow_congestion
 
-# Rerouted nets at the turned banks' data pins get their escapes again.
+# Rerouted nets at the turned banks' data pins are routed to their escapes
+# (detailed_route as wrapped there).
 source $::env(FLOW_DIR)/pin_escape.tcl
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer met1 \

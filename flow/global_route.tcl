@@ -50,3 +50,12 @@ if {[info commands flow_global_route] eq ""} {
     flow_global_route {*}$args
   }
 }
+
+# Antenna repair after global routing: diodes only, with a margin on the
+# ratio, and the congestion left as it is (route.mk)
+if {[info commands flow_repair_antennas] eq ""} {
+  rename repair_antennas flow_repair_antennas
+  proc repair_antennas {args} {
+    return [flow_repair_antennas {*}$args -diode_only -allow_congestion -ratio_margin 10]
+  }
+}

@@ -5,22 +5,34 @@
 # detailed router ran its met4 wire upright along the macro's edge instead:
 # centered on the edge it overlapped each pin by 0.15 um (non-sufficient
 # metal), and inside it came too close to the macro's met4 obstruction. Those
-# 180 faults stayed through 40 passes (runs/route_band.rst). Each such pin
-# gets a met4 wire from its center to 0.5 um beyond the edge and a via down
-# to met3 there, where the router takes the net on along a met3 track. The
-# floorplan puts every data pin's center on a met3 track. Nets that already
-# have wires keep them.
+# 180 faults stayed through 40 passes (runs/route_band.rst).
+#
+# Each such pin gets an escape: a met4 wire from its center to 0.5 um beyond
+# the edge, a via down to met3 there and 0.5 um of met3 on, on a met3 track
+# (the floorplan puts every data pin's center on one). The router leaves
+# alone any net that already has wires (laid first, the escapes' nets were
+# left unrouted), so for each call of detailed_route a net that has no wires
+# yet has its bank pin replaced by a block pin with the escape's shapes (met3
+# at and beyond the via, met4 from 0.3 um beyond the edge to the via), the
+# router routes the net to that pin, and afterwards the bank pin takes its
+# place again and the escape's wire is added to the net's route. Antenna
+# repair and the timing ECO take the wires of the nets they change, which
+# are then routed to their escapes again.
 
-proc pin_escape_turned_banks {} {
+namespace eval pin_escape {
+  variable swapped {}
+}
+
+# Escapes of the turned banks' met4 data pins: net, bank pin, the pin's
+# center x, the via's x, y and the edge's x
+proc pin_escape::escapes {} {
   set block [ord::get_db_block]
   set tech [$block getTech]
   set met4 [$tech findLayer met4]
-  set via [$tech findVia M3M4_PR]
   set grid [$block findTrackGrid [$tech findLayer met3]]
   lassign [$grid getGridPatternY 0] origin count pitch
   set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-  set made 0
-  set skipped 0
+  set escapes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
       continue
@@ -38,32 +50,101 @@ proc pin_escape_turned_banks {} {
       }
       set pin [$iterm getBBox]
       if {[$pin xMax] == [$box xMax]} {
-        set out [expr {[$box xMax] + $reach}]
+        set edge [$box xMax]
+        set out [expr {$edge + $reach}]
       } elseif {[$pin xMin] == [$box xMin]} {
-        set out [expr {[$box xMin] - $reach}]
+        set edge [$box xMin]
+        set out [expr {$edge - $reach}]
       } else {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        incr skipped
         continue
       }
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
       if {($y - $origin) % $pitch != 0} {
         utl::error FLW 970 "[$inst getName]/[[$iterm getMTerm] getName] is off the met3 tracks."
       }
-      set wire [odb::dbWire_create $net]
-      set encoder [odb::dbWireEncoder]
-      $encoder begin $wire
-      $encoder newPath $met4 ROUTED
-      $encoder addPoint [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
-      $encoder addPoint $out $y
-      $encoder addTechVia $via
-      $encoder end
-      incr made
+      lappend escapes [list $net $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}] $out $y $edge]
     }
   }
-  utl::info FLW 971 "Pin escapes: $made turned-bank pins, $skipped nets already wired."
+  return $escapes
 }
 
-pin_escape_turned_banks
+# Bank pins of unrouted nets become block pins at their escapes.
+proc pin_escape::swap_in {} {
+  variable swapped
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set met3 [$tech findLayer met3]
+  set met4 [$tech findLayer met4]
+  set swapped {}
+  set index 0
+  foreach escape [escapes] {
+    lassign $escape net iterm x_in x_out y edge
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    set bterm [odb::dbBTerm_create $net pin_escape_$index]
+    $bterm setIoType [expr {[$iterm getIoType] eq "OUTPUT" ? "INPUT" : "OUTPUT"}]
+    set bpin [odb::dbBPin_create $bterm]
+    # met3 pad of M3M4_PR, and the met3 wire of 0.5 um beyond it that gives
+    # the pad its minimum area
+    odb::dbBox_create $bpin $met3 [expr {$x_out - 190}] [expr {$y - 160}] [expr {$x_out + 190}] [expr {$y + 160}]
+    set tail [expr {$x_out > $edge ? $x_out + 650 : $x_out - 650}]
+    odb::dbBox_create $bpin $met3 [expr {min($x_out, $tail)}] [expr {$y - 150}] [expr {max($x_out, $tail)}] [expr {$y + 150}]
+    # met4 from 0.3 um beyond the edge to the far side of the via
+    set near [expr {$x_out > $edge ? $edge + 300 : $edge - 300}]
+    set far [expr {$x_out > $edge ? $x_out + 165 : $x_out - 165}]
+    odb::dbBox_create $bpin $met4 [expr {min($near, $far)}] [expr {$y - 150}] [expr {max($near, $far)}] [expr {$y + 150}]
+    $bpin setPlacementStatus FIRM
+    $iterm disconnect
+    lappend swapped [list $bterm $net $iterm $x_in $x_out $y [expr {$x_out > $edge ? $x_out + 500 : $x_out - 500}]]
+    incr index
+  }
+  if {[llength $swapped]} {
+    utl::info FLW 971 "Pin escapes: [llength $swapped] turned-bank data pins routed to their escapes."
+  }
+}
+
+# The bank pins come back, and each escape's wire joins its net's route.
+proc pin_escape::swap_out {} {
+  variable swapped
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set met4 [$tech findLayer met4]
+  set via [$tech findVia M3M4_PR]
+  set open 0
+  foreach entry $swapped {
+    lassign $entry bterm net iterm x_in x_out y x_tail
+    odb::dbBTerm_destroy $bterm
+    $iterm connect $net
+    set escape [odb::dbWire_create $block]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $escape
+    $encoder newPath $met4 ROUTED
+    $encoder addPoint $x_in $y
+    $encoder addPoint $x_out $y
+    $encoder addTechVia $via
+    $encoder addPoint $x_tail $y
+    $encoder end
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr open
+      set wire [odb::dbWire_create $net]
+    }
+    $wire append $escape
+    odb::dbWire_destroy $escape
+  }
+  if {$open} {
+    utl::warn FLW 972 "Pin escapes: $open nets had no route to their escape."
+  }
+  set swapped {}
+}
+
+if {[info commands flow_detailed_route] eq ""} {
+  rename detailed_route flow_detailed_route
+  proc detailed_route {args} {
+    pin_escape::swap_in
+    set status [catch {flow_detailed_route {*}$args} result options]
+    pin_escape::swap_out
+    return -options $options $result
+  }
+}

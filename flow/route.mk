@@ -8,10 +8,16 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Antenna repair
-# After global routing it found 611 nets over the ratio, put 118 jumpers and
-# 918 diodes in, and its next incremental route had not ended 13 minutes
-# later, so antennas are repaired on the detailed route only.
-export SKIP_ANTENNA_REPAIR = 1
+# After global routing, with jumpers as well, it found 611 nets over the
+# ratio, put 118 jumpers and 918 diodes in, and its next incremental route
+# had not ended 13 minutes later. After detailed routing it found 535 nets and
+# put 890 diodes in, and the router's next pass had 29,230 violations to
+# mend, half an hour and more of routing. So diodes alone are put in after
+# global routing, with a margin of 10% on the ratio (global_route.tcl): on
+# the globally routed band layout 644 nets fell to 3 in three rounds and 18
+# seconds. Detailed routing then repairs what is left.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Pin escapes of the turned banks, before detailed routing

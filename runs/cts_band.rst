@@ -132,3 +132,32 @@ the width and spacing on met3 and met4, which the band now has room for,
 and fewer loads per stage near the root are the next steps. The trunk rule
 was tried in run route_band and taken out again, because the global router
 dropped it net by net (see that record).
+
+Tree on the placement with the pin escapes
+------------------------------------------
+
+The floorplan of commit 2bd793f moved the two turned banks down by 0.03 and
+0.27 um, and placement and the tree were built again (tree D). The tree
+script's own estimate put the latest tap at 3.514 ns and padded the other
+eleven with one or two delay stages. The stages of a path to the west end
+(``u_write_stage.odd_beat[121]``, capture clock, func, ss, placement
+parasitics, read with OpenSTA from ``4_cts.odb``)::
+
+   clk_smp (in)                             0.224   port wire, 0.095 pF
+   u_clock_mux_smp.u_mux/X   mux2_8         0.650   15 loads, 0.139 pF
+   clock_smp_root_0_buffer/X clkbuf_16      0.664   3 repeaters, 0.287 pF
+   clock_smp_repeater_0_2_buffer/X          0.684   0.239 pF
+   clock_smp_delay_2_buffer/X, delay_52     0.599   balance stages
+   clock_smp_tap_0_2_0_buffer/X             0.345   8 leaves, 0.118 pF
+   clock_smp_tap_0_2_0_0_buffer/X           0.397   27 sinks, 0.100 pF
+                                            3.565
+
+Half of the insertion delay is spent before the first repeater: the port
+wire, the mux with its fifteen root loads, and the root buffer's star of
+wires to three repeaters halfway to the west taps. The repeater and the
+root each drive about 1.1 mm of wire. Shorter repeater spans do not help
+here: a ``clkbuf_16`` stage at 0.13 pF took 0.33 ns, so the delay per mm
+of trunk stays near 0.6 ns at ss whatever the span. What would shorten it
+is a lighter mux (one buffer for the gate roots) and a root buffer for each
+repeater, about 0.1 ns each by the stage delays above; the 3.5 ns limit
+needs about 0.35 ns more after routing, so neither was taken into the flow.
