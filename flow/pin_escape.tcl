@@ -15,9 +15,12 @@
 # yet has its bank pin replaced by a block pin with the escape's shapes (met3
 # at and beyond the via, met4 from 0.3 um beyond the edge to the via), the
 # router routes the net to that pin, and afterwards the bank pin takes its
-# place again and the escape's wire is added to the net's route. Antenna
-# repair and the timing ECO take the wires of the nets they change, which
-# are then routed to their escapes again.
+# place again and the escape's wire is added to the net's route. The router
+# writes every net back without the escapes that it did not lay (all 150
+# were missing from the first routed layout, and sign-off found those nets
+# open), so after each call the escapes of all these nets are added again.
+# Antenna repair and the timing ECO take the wires of the nets they change,
+# which are then routed to their escapes again.
 
 namespace eval pin_escape {
   variable swapped {}
@@ -96,7 +99,7 @@ proc pin_escape::swap_in {} {
     odb::dbBox_create $bpin $met4 [expr {min($near, $far)}] [expr {$y - 150}] [expr {max($near, $far)}] [expr {$y + 150}]
     $bpin setPlacementStatus FIRM
     $iterm disconnect
-    lappend swapped [list $bterm $net $iterm $x_in $x_out $y [expr {$x_out > $edge ? $x_out + 500 : $x_out - 500}]]
+    lappend swapped [list $bterm $net $iterm]
     incr index
   }
   if {[llength $swapped]} {
@@ -104,39 +107,48 @@ proc pin_escape::swap_in {} {
   }
 }
 
-# The bank pins come back, and each escape's wire joins its net's route.
+# The bank pins come back, and every turned-bank data net gets its escape's
+# wire. The router writes each net back without the escape that it did not
+# lay, so after every call the escapes of all these nets are added again.
 proc pin_escape::swap_out {} {
   variable swapped
+  foreach entry $swapped {
+    lassign $entry bterm net iterm
+    odb::dbBTerm_destroy $bterm
+    $iterm connect $net
+  }
+  set swapped {}
   set block [ord::get_db_block]
   set tech [$block getTech]
   set met4 [$tech findLayer met4]
   set via [$tech findVia M3M4_PR]
   set open 0
-  foreach entry $swapped {
-    lassign $entry bterm net iterm x_in x_out y x_tail
-    odb::dbBTerm_destroy $bterm
-    $iterm connect $net
-    set escape [odb::dbWire_create $block]
+  set count 0
+  foreach escape [escapes] {
+    lassign $escape net iterm x_in x_out y edge
+    set x_tail [expr {$x_out > $edge ? $x_out + 500 : $x_out - 500}]
+    set wire [odb::dbWire_create $block]
     set encoder [odb::dbWireEncoder]
-    $encoder begin $escape
+    $encoder begin $wire
     $encoder newPath $met4 ROUTED
     $encoder addPoint $x_in $y
     $encoder addPoint $x_out $y
     $encoder addTechVia $via
     $encoder addPoint $x_tail $y
     $encoder end
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    set net_wire [$net getWire]
+    if {$net_wire eq "NULL"} {
       incr open
-      set wire [odb::dbWire_create $net]
+      set net_wire [odb::dbWire_create $net]
     }
-    $wire append $escape
-    odb::dbWire_destroy $escape
+    $net_wire append $wire
+    odb::dbWire_destroy $wire
+    incr count
   }
+  utl::info FLW 973 "Pin escapes: wires of $count escapes added."
   if {$open} {
     utl::warn FLW 972 "Pin escapes: $open nets had no route to their escape."
   }
-  set swapped {}
 }
 
 if {[info commands flow_detailed_route] eq ""} {

@@ -222,13 +222,52 @@ once for each placement of the two banks:
      - 96 and 97 (two runs, moved down or up)
    * - Nearest met4 track outside the edge 0.30, 0.46, 0.60, 0.76 um away
      - 155, 73, 112, 92
-   * - Centered on met3 tracks, with pin escapes
-     - 0 after pass 4
+   * - Centered on met3 tracks, escapes laid as wires first
+     - 0 after pass 4, but the 88 escape nets were left unrouted (below)
+   * - Centered on met3 tracks, escapes as block pins while routing
+     - 0 after pass 6; a further routing pass over the result found 0, and
+       an antenna round (10 diodes, 3 escape nets routed again) ended at 0
 
-The pin escapes (flow/pin_escape.tcl, run before detailed routing and again
-in the ECO stage for rerouted nets) give each turned-bank data pin a met4
-wire from its center to 0.5 um beyond the edge and a via to met3 there,
-where the router takes the net on along the met3 track. The floorplan moves
-each turned bank down by less than one met3 pitch so that every data pin is
-centered on a track (0.03 um for the northwest bank, 0.27 um for the
-southeast bank). The next run of the route stage is recorded below.
+The pin escapes (flow/pin_escape.tcl, around every call of the detailed
+router, in the route stage and in the ECO stage) give each turned-bank data
+pin a met4 wire from its center to 0.5 um beyond the edge, a via to met3
+there and 0.5 um of met3 on, where the router takes the net on along the
+met3 track. The floorplan moves each turned bank down by less than one met3
+pitch so that every data pin is centered on a track (0.03 um for the
+northwest bank, 0.27 um for the southeast bank).
+
+Third pass: pin escapes and diodes after global routing
+-------------------------------------------------------
+
+The floorplan of commit 2bd793f put the turned banks' data pins on met3
+tracks, and placement, the tree and global routing were built again on it.
+The global route and its repair (flow at commit 7b94199, the same figures
+at 2bd793f):
+
+.. list-table:: Global route and repair, third pass
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Global route, 50 congestion passes
+     - 3D overflow 92 (met1 1, met2 30, met3 31, met4 30), at most 4 tracks
+       over in a cell; 3,637,831 um of wire
+   * - Repair after global routing, setup (func, ss)
+     - -1.828 ns on 519 endpoints before, -0.168 ns on 9 after
+   * - Repair after global routing, hold
+     - 463 endpoints, worst -1.034 ns before; worst -0.052 ns against the
+       0.05 ns margin after (about -0.002 ns of slack)
+   * - Antenna repair, diodes only, 10% margin
+     - 644 nets over the ratio, then 55 and 17; 1,408 diodes; 5 nets left
+       for the detailed route
+
+The first detailed route of this pass (commit 2bd793f, escapes laid as
+wires before routing) reached 0 violations after pass 17 in 65 minutes.
+That figure was false: the router leaves alone every net that already has
+wires, so the 150 escape nets were never routed, and its own check passed
+them. Antenna repair after the route put 890 diodes on 535 nets, took those
+nets' wires away, and the router's next pass left 92 turned-bank pins
+unreached and stopped on its connectivity check (DRT), so that database was
+never written. Commit 7b94199 routes each unwired turned-bank net to a
+block pin with the escape's shapes and puts the bank pin and the escape's
+wire back after every call of ``detailed_route``.
