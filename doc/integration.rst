@@ -11,7 +11,8 @@ block in the Pelite-BPC specification.
 
 Entries marked *TBD from the final run* come from the views and reports of
 the final layout (``make hold-report``, ``make port-latency`` and ``make
-handoff``), which the band layout has not reached yet. Figures of run
+handoff``). The band layout is routed (run route_band, third pass) but has
+not passed sign-off, so these views have not been built from it. Figures of run
 route_spine are given only where they show how a rule works.
 
 Outline and floorplan

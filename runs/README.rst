@@ -146,6 +146,21 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - not run
      -
 
+   * - route_band, third pass
+     - e659052 to the tree, 7b94199 from global routing (release run);
+       escapes added back by e61b944's procedure for the sign-off
+     - detailed route and antenna rounds (0 violations), ECO stopped
+       (GRT-0029); GDS and a full sign-off of the route before the ECO
+       (SIGNOFF FAIL)
+     - 1,561 diodes; utilization 49.9%
+     - -1.828 before global-route repair, -0.168 after; -1.221 signed off
+       (func, ss)
+     - -271 signed off (func, ss)
+     - -0.381 / -0.276 / -0.173 (ss / tt / ff) signed off
+     - 92 (3D, 50 passes)
+     - router 0; sign-off 2 opens, 1 met3 short
+     -
+
    * - route_band, second pass
      - 4af7d1e
      - global route with repair; detailed route running at landing

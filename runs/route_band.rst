@@ -158,7 +158,7 @@ converged quickly at first and then slowly:
    * - 42
      - 176
 
-The router was stopped by the end of the session during pass 45, with 176
+The router was stopped by the end of the working period during pass 45, with 176
 violations. The reports that it wrote every fifth pass place them, by
 region (x below 600 um: the northwest bank's data edge; above 2,000 um: the
 southeast bank's data edge; the rest: the band):
@@ -271,3 +271,129 @@ unreached and stopped on its connectivity check (DRT), so that database was
 never written. Commit 7b94199 routes each unwired turned-bank net to a
 block pin with the escape's shapes and puts the bank pin and the escape's
 wire back after every call of ``detailed_route``.
+
+Detailed route, antenna rounds and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This part of the pass is the release run (``make signoff`` in a clean
+checkout with an empty build folder): it built commit e659052 through the
+clock tree, and the checkout was then moved to commit 7b94199, whose changes
+touch only the global-route and route stages, so that make rebuilt from
+global routing on (the stamps follow the content of each stage's inputs).
+``NUM_CORES = 8`` throughout.
+
+.. list-table:: Route stage of the release run
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Detailed route, 150 escape nets routed to their block pins
+     - 55,629 violations after pass 0, 299 after pass 11, 0 after pass 17
+     - 65 minutes
+   * - Antenna round 1 (after detailed routing)
+     - 95 nets over the ratio, 140 diodes; the reroute began at 7,478
+       violations and ended at 0
+     - about 40 minutes
+   * - Antenna round 2
+     - 9 nets, 13 diodes; the reroute began at 1,279 and ended at 0; then
+       no net over the ratio
+     - about 25 minutes
+   * - Timing ECO: extraction and repair (func, flow SDC)
+     - setup -1.22 ns before (666 endpoints), -0.407 ns after (89); hold
+       -0.38 ns before (183 endpoints), 197 hold buffers; 3,510 nets to
+       reroute
+     - about 6 minutes
+   * - Timing ECO: incremental global route
+     - stopped: ``[ERROR GRT-0029] Pin wire20282/X does not have geometries
+       below the max routing layer (met4).``
+     -
+
+The ECO's stop ended the release run before fill and sign-off, so no
+release database exists. The ECO's error names a repeater that the repair
+after global routing had put on a long net; its cause was not found.
+
+Even after the route stage every escape was missing: the router writes each
+net back without the wires that it did not lay, so the escapes that the
+first call had added were dropped by the antenna rounds' calls, and the
+sign-off of that layout (below) found the 150 turned-bank data nets open.
+Commit e61b944 adds every escape again after each call of the router.
+
+Sign-off of the routed band layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's route-stage database before its ECO
+(``5_2_route_before_eco.odb``) was copied into the working build, every
+turned-bank escape was added back with the procedure of commit e61b944
+(``pin_escape::swap_out``, run once on the routed database), and fill, the
+final report, the GDS, ``signoff run`` (``-j 8``) and the own checks ran on
+it. A first sign-off of the same database without the escapes added back
+found the 150 turned-bank data nets open and was stopped. The figures below
+are those of run route_band's third pass in the run table; the layout is
+not the output of one ``make`` run (the escapes were added by a script
+outside the stages, and the ECO stage did not run).
+
+.. image:: route_band_final.png
+   :width: 100%
+
+The picture shows the metal layers and the banks' outlines of that GDS.
+
+The verdict, from the sign-off's last line::
+
+   SIGNOFF FAIL pelite_bpc (not signed off): 20 passed; failed: crossings,
+   antenna, parasitics, record; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Sign-off of the band layout, third pass
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, placement, grid,
+       equiv, macros, corners, constrained, exceptions, sdc, power,
+       gatesim, ir, rtl, mutants, goals
+     - pass
+   * - antenna
+     - no net over the ratio; failed only because its pending row no longer
+       matched a fault (the row is removed)
+   * - routing
+     - 2 nets open and 1 met3 short (bank0 ``data[0]`` and
+       ``read_data[2]`` at 437.5, 730.7 um), where an antenna round rerouted
+       a net across an escape that the router had dropped
+   * - lvs
+     - the same short and opens, and VDD in 5 pieces (the smallest with
+       ``wire20559/VPB`` at 443.44, 988.72 um, by the northwest bank's ring
+       strap)
+   * - drc
+     - 19 ``nwell.2a`` markers at x = 1,171.39 um, y = 856 to 862 um
+   * - parasitics
+     - the 2 open nets have partial parasitics
+   * - crossings
+     - chain 7 ends on ``u_reset_sync_lnk.sync_stage2`` (clk_lnk) next to
+       ``scan_out[7]`` (clk_smp): an unlisted crossing
+   * - slack
+     - setup -1.221 ns at ss (714 endpoints, worst from
+       ``bank3.u_sram/dout0[15]`` into the block buffer); hold -0.381 /
+       -0.276 / -0.173 ns at ss / tt / ff in both modes, on scan paths from
+       the sign-magnitude registers into the block buffer
+   * - electrical
+     - 802 slew and 27 capacitance pins over at ss (worst
+       ``place19088/A`` 4.575 ns); SRAM ``dout0`` load up to 32.95 fF at ff
+   * - clocks
+     - clock slew up to 855.7 ps at tt (5,503 of 6,850 register clock pins
+       over 150 ps); ``scan_clk`` port skew 1.828 ns in shift, from the
+       chain end at ``u_reset_sync_lnk.sync_stage2``
+   * - record
+     - ``runs/signoff.csv`` holds the spine layout's figures
+
+Own checks on the same database: scan shift PASS (1,247 shift cycles at
+40 ns through all eight chains), four-state PASS (RTL), floorplan check
+FAIL on utilization (49.9% against 46 +/- 2%, 42.8% without the buffers
+added in placement; band 439.06 um, chains of 834 to 991 flops), clock
+targets FAIL: clk_smp 3.380 to 6.180 ns at ss (skew 2.800 ns), 1.898 to
+3.572 ns at tt, 1.258 to 2.304 ns at ff, the latest sink
+``u_bank_array.bank5.data[8]`` in every corner (not yet traced); clk_lnk
+at most 1.704 ns with 0.124 ns of skew; in shift at ss the hold between
+the trees is +2.098 ns (clk_smp to clk_lnk) and +1.021 ns (clk_lnk to
+clk_smp); hold buffers 627 cells, 1.47% of the cell area; SRAM input hold
++0.126 to +2.352 ns at ss (est.).

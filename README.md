@@ -9,60 +9,60 @@ coded frames on a 64-bit AXI4-Stream at 100 MHz (`clk_lnk`). It is one flat
 hardened level, `pelite_bpc`, in sky130 (`sky130_fd_sc_hd`) with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, full scan and clock gating.
 
-![Band layout after global routing, run route_band](runs/route_band.png)
+![Routed band layout, run route_band (third pass)](runs/route_band_final.png)
 
-The picture is the layout of run `route_band` on the band floorplan: three
-upright banks in the north row and three turned half a turn in the south
-row, facing a central band of logic, with NW and SE turned at the
-northwest and southeast corners. It shows the cells (red), the power grid
-and the keep-outs (blue) after global routing, drawn from the database by
-`make floorplan-picture`, since the band layout has no GDS yet.
+The picture is the GDS of the band layout (run `route_band`, third pass):
+three upright banks in the north row and three turned half a turn in the
+south row face a central band of logic, with NW and SE turned at the
+northwest and southeast corners. It shows the metal layers and the banks'
+outlines, drawn by `make picture`.
 
-**Status: not signed off.** The spine floorplan of the first full pass
-could not route (design review L1), so the layout was redrawn as the band
-floorplan, which routes globally with a few one-track misses where the
-router's cells are cut by a bank edge. The detailed route of the band
-layout was still running when this landing was made: its violations fell
-from 54,121 after the first pass to 176 after pass 42, most of them met1
-shorts and spacing faults in the mid-band column at x = 1,000 to 1,200 um.
-So the band layout has no GDS and no sign-off run yet, and
-`signoff/pending` lists every sign-off item that is still open with its
-latest figure. The figures below come from runs `place_band` (commit
-090a890), `cts_band` and `route_band` (flow at commit 4af7d1e, the second
-pass), whose commits `runs/README.rst` gives, and from the sign-off of the
-spine layout (`route_spine`, commits a9f7e81 and 8075f04) where the table
-says so.
+**Status: not signed off. Release 1.0 is not made.** The band layout now
+routes: detailed routing ends at zero violations after its antenna rounds,
+and no antenna violation is left. Its sign-off (run `route_band`, third
+pass, at commit e61b944) fails on timing, electrical rules, the clock slew
+and port skew, two open nets and one short at the northwest bank, a
+supply-connection open and a scan-chain crossing, and the own floorplan
+check fails on utilization (49.9% against 46 +/- 2%). The timing ECO stage
+that follows detailed routing stopped with an error before rerouting, so
+the layout that was signed off is the route stage's database before the
+ECO, with the turned banks' pin escapes added back by a script; it is not
+the output of one `make` run. `signoff/pending` lists every open sign-off
+item with its figure. Figures name their run; the run table
+(`runs/README.rst`) gives each run's commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | die area <= 3.50 mm2, width/height 1.98 to 2.02 | 2639.94 x 1319.20 um, 3.483 mm2, 2.001:1 | place_band |
-| Utilization outside macros and halos | 46% | 46.8% placed | route_band |
+| Utilization outside macros and halos | 46% | 49.9% on the final layout (42.8% without the buffers added in placement); missed | route_band, third pass |
 | Nets across any north-south cut | under about 70% of the band's tracks | 57% at most (976 nets at x = 1,000 um) | place_band |
-| Global route | no overflow | 49 cells one track over, 35 of them on the south banks' data edges (missed) | route_band |
-| Detailed route | no violations | 176 after pass 42, still running (from 54,121 after pass 0) | route_band |
-| Setup, func, ss, after global-route repair | slack >= 0 | -0.061 ns on 4 endpoints | route_band |
-| Insertion delay, clk_smp, after the tree | <= 3.5 ns | 3.832 ns at ss (missed), 2.303 at tt, 1.631 at ff; 4.150 in shift at ss | route_band (4_cts) |
-| Insertion delay, clk_lnk, after the tree | <= 3.0 ns | 1.716 ns at ss | route_band (4_cts) |
-| Skew within each domain, after the tree | <= 0.6 ns | clk_smp 0.575 / 0.405 / 0.323 ns at ss / tt / ff, clk_lnk 0.137 ns at ss | route_band (4_cts) |
-| Hold after the tree, func, ss / tt / ff | slack >= 0 | +0.394 / +0.113 / +0.036 ns (placement parasitics) | route_band (4_cts) |
-| Hold between the trees in shift mode, after the tree | reported on its own | clk_smp to clk_lnk +1.855 / +0.987 / +0.646 ns, clk_lnk to clk_smp +0.458 / +0.104 / +0.027 ns at ss / tt / ff | route_band (4_cts) |
-| Hold buffers after the tree | < 8% of cell area | 84 cells, 838 um2, 0.20% | route_band (4_cts) |
-| SRAM input hold after the tree | reported, estimate | +0.57 ns at ss at least (est., typical view) | route_band (4_cts) |
-| SRAM read slack by bank after the tree | slack >= 0 | +0.025 (NW) to +1.199 ns (N1) at ss on estimated wires | cts_band |
-| Routed timing, clocks, electrical, DRC, LVS, antennas | clean | not yet run on the band layout; on the spine layout routing, DRC, LVS, antennas, slack, clocks and electrical failed | route_spine |
-| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.77% VDD, 0.79% VSS (est.) on the spine layout, not yet measured on the band | route_spine rebuild |
-| Power, workload at tt | reported | 106.9 mW, of which 65.9 mW in the SRAMs, on the spine layout | route_spine rebuild |
+| Global route | no overflow | 3D overflow 92 after 50 passes, at most 4 tracks over in a cell (missed); the detailed route is the test | route_band, third pass |
+| Detailed route | no violations | 0 after pass 17, and 0 after each antenna round | route_band, third pass (release run's route stage) |
+| Antennas | no violation | 0 nets over the ratio (1,408 diodes after global routing, 153 after detailed routing); sign-off antenna check passes | route_band, third pass |
+| Sign-off routing, LVS, DRC | clean | 2 nets open and 1 met3 short at the northwest bank's escapes; VDD in 5 pieces | route_band, third pass |
+| Setup, func, ss | slack >= 0 | -1.221 ns, 714 endpoints (before the ECO, which stopped) | route_band, third pass |
+| Hold, both modes, ss / tt / ff | slack >= 0 | -0.381 / -0.276 / -0.173 ns (scan paths into the block buffer) | route_band, third pass |
+| Slew, capacitance | clean | 802 slew and 27 capacitance pins over at ss; SRAM dout0 load up to 32.95 fF at ff (27.56) | route_band, third pass |
+| Clock slew at the registers, tt | <= 150 ps | up to 855.7 ps, 5,503 of 6,850 clock pins over | route_band, third pass |
+| Insertion delay, clk_smp | <= 3.5 ns | final layout: 3.380 to 6.180 ns at ss, 1.898 to 3.572 at tt, 1.258 to 2.304 at ff (missed; latest sink bank5.data[8] in every corner); tree script's estimate after the tree 3.514 ns at ss | route_band, third pass |
+| Insertion delay, clk_lnk | <= 3.0 ns | 1.704 / 0.963 / 0.639 ns at ss / tt / ff | route_band, third pass |
+| Skew within each domain | <= 0.6 ns | clk_smp 2.800 / 1.674 / 1.046 ns (missed, the same late leaf), clk_lnk 0.124 / 0.078 / 0.051 ns | route_band, third pass |
+| Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.673 to 6.473 ns, clk_lnk 2.141 to 2.265 ns; hold between the trees: clk_smp to clk_lnk +2.098 ns, clk_lnk to clk_smp +1.021 ns | route_band, third pass |
+| Hold buffers | < 8% of cell area | 627 cells, 6,276 um2, 1.47% | route_band, third pass |
+| SRAM input hold | reported, estimate | +0.126 ns (S1) to +2.352 ns (S2) at ss (est., typical view) | route_band, third pass |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | sign-off ir check passes (est.) | route_band, third pass |
+| Power, workload at tt | reported | sign-off power check passes; figures in the sign-off report | route_band, third pass |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
 | Last SRAM read to first FIFO word | <= 10 cycles | RTL assertion, holds in every bench run | bench |
 | Cells | near 34,000 (limit 68,000) | 38,656 at LANES = 3 | synth_lanes3 |
 | Coverage | 90% of lines and branches | 100% of lines (579) and branches (299) | bench and coverage check, commit e0fb1a5 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; one survivor proved harmless, one listed | mutants check, commit e0fb1a5 |
-| Bench on the synthesized and final netlists | passes | passed on the spine layout's netlists (11 runs); not yet run with the credit run or on the band | route_spine sign-off |
-| Scan shift through every chain | passes | passed, 8 chains of 834 to 991 flops, 1,247 shift cycles at 40 ns on the netlist after the tree | route_band (4_cts) |
+| Bench on the synthesized and final netlists | passes | passes (gatesim, 24 items) | route_band, third pass |
+| Scan shift through every chain | passes | passed, 8 chains of 834 to 991 flops, 1,247 shift cycles at 40 ns, on the final netlist | route_band, third pass |
 | Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in about 6 minutes | make check-proofs, commit e0fb1a5 |
-| Four-state run after reset | no unknown control output | passed | RTL at the freeze |
+| Four-state run after reset | no unknown control output | passed | check-fourstate on the RTL, beside route_band's checks |
 
 ## What is closed and what is open
 
@@ -73,64 +73,71 @@ Closed:
   lanes, frozen at commit 0781f91 (specification, section RTL freeze), and
   the testbench with its twelve runs, all passing on the RTL.
 - Design review L1 (routing capacity): the band floorplan needs at most 57%
-  of the horizontal tracks at any cut (run `place_band`), where the spine
-  needed 123 to 132%, so the RTL stays at its freeze.
+  of the horizontal tracks at any cut (run `place_band`), and its detailed
+  route ends at zero violations (run `route_band`, third pass), so the RTL
+  stays at its freeze.
 - Review findings F1 to F5 of the floorplan change, each with its check
   (design review table).
+- The turned banks' data pins: the router could not leave their met4 pins,
+  which lie across met4's direction, without about 180 faults that did not
+  move. Each pin now gets an escape (met4 to 0.5 um beyond the edge, a via
+  to met3 on a track), routed as a block pin while the router runs
+  (`flow/pin_escape.tcl`, run route_band).
+- Antennas: diodes after global routing (644 nets to 5) and two rounds
+  after detailed routing leave no net over the ratio; the sign-off antenna
+  check passes.
 - Mutants: 28 of 30 over all modules and 20 of 20 in control logic. The
   credit run catches the read credit's off-by-one. The ingest's zero-fill
   flag without reset is proved unable to change an output (`make
   check-proofs`), so that survivor is explained (design review M1).
-- The SRAM view's antenna figures come from the kit's own macro netlist:
-  0.6 um2 of gate on every register input, 0.222 um2 on the clock pins and
-  0.554 um2 of drain diffusion on each read-data output.
+- The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
-  port-latency`, `make handoff-check`), tested on the spine layout, whose
-  figures equalled sign-off's.
-- CI runs sign-off's source checks beside the flow through placement.
+  port-latency`, `make handoff-check`), tested on the spine layout.
 
 Open:
 
-- Detailed routing of the band layout (176 violations after pass 42 of the detailed route, which was still running at this landing), and with it the GDS,
-  DRC, LVS, antennas and the sign-off of routed timing, clocks and
-  electrical rules in both modes at ss, tt and ff. The remaining
-  violations sit in the mid-band column at x = 1,000 to 1,200 um, where
-  the global route also ran one track short and the coder's registers are
-  densest; a lower placement density there is the next step.
-- Global routing ends with 49 cells one track over capacity. 35 of them
-  lie along the south banks' data edges, where the router counts almost no
-  vertical track in a cell that the bank covers by 0.8 um (1.74 um was
-  worse). The stock flow's stop on overflow is lifted for this, and the
-  detailed route is the test (runs `place_band`, `route_band`).
-- clk_smp insertion delay: 3.832 ns at ss after the tree against 3.5 ns,
-  from five `clkbuf_16` stages of 0.56 to 0.79 ns each between the corner
-  root and the farthest registers. Four trees and a variant with separate
-  SRAM roots were measured (run `cts_band`), and a trunk at twice the width
-  and spacing was dropped net by net by the global router. Skew (0.575 ns)
-  meets its limit.
-- Hold after global-route repair: one scan path into
-  `u_bank_array.bank5.data[6]` at -0.232 ns; setup -0.061 ns on 4
-  endpoints. The timing ECO stage (`flow/eco.tcl`, run by make after
-  detailed routing) was tested up to its incremental global route on the
-  spine layout; its detailed route and antenna rounds have not run yet.
-- The packer's first-step room test stuck at 1 survives the mutant check.
-  Its condition is ruled out only by the credit's reserve, which rests on
-  the search in `model/credit_bound.c`; a proof stayed undecided (design
-  review M2).
-- The hand-off tables, the integration notes' figures and the release run
-  of `make signoff` from a clean checkout wait for a routed band layout.
-  Release 1.0 is not signed off.
-- The credit run has not yet been run on the synthesized and routed
-  netlists (sign-off's gatesim check).
+- Timing ECO after detailed routing: its repair reached setup -0.407 ns
+  (from -1.22) and put 197 hold buffers in, then its incremental global
+  route stopped on `GRT-0029` (a repeater pin "without geometries below
+  met4"); its cause was not found. Setup, hold, slew and capacitance stay
+  open with the figures above.
+- The router writes every net back without the escapes that it did not lay.
+  Commit e61b944 adds them again after every call, but the layout that was
+  signed off had them added only after the route stage, and at the
+  northwest bank a net rerouted in an antenna round crosses one escape: two
+  nets open and one short. The next route from make (e61b944) is the test.
+- VDD in five pieces in LVS (the smallest with a repeater's well tie by the
+  northwest bank's ring strap), not yet traced.
+- Scan stitching ends chain 7 on the clk_lnk reset synchronizer's second
+  stage, next to `scan_out[7]`: an unlisted crossing, and the `scan_clk`
+  port skew (1.828 ns against 1.2) comes from the same flop. The stitch must
+  not end a chain on a synchronizer.
+- Clock slew at tt (up to 856 ps against 150 ps), and clk_smp insertion
+  and skew on the final layout (6.180 ns and 2.800 ns at ss, both at
+  `u_bank_array.bank5.data[8]`, not yet traced). Before routing the tree script's
+  estimate was 3.514 ns at ss, against 3.5 ns: half of the delay is spent
+  before the first repeater, and the trunk to the west end costs about
+  0.6 ns per mm at ss (run record `cts_band`).
+- Utilization on the final layout is 49.9% against 46 +/- 2% (the repair
+  buffers and 1,561 diodes added after placement).
+- Global routing ends with 3D overflow 92; detailed routing clears it.
+- The packer's first-step room test stuck at 1 survives the mutant check
+  (design review M2).
+- The hand-off tables and views, the integration notes' figures and the
+  release run wait for a layout that passes sign-off.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its run, `make signoff` from a clean
-checkout with an empty build folder followed by `signoff run
-signoff/pelite_bpc.toml --release`, needs a routed band layout first. The
-hand-off views and reports (`make handoff`, which also runs `make
-hold-report` and `make port-latency`) are built from the final database
-and the sign-off's parasitics of the same layout, so they too wait for it.
+Release 1.0 has not been made. The release run (`make signoff` in a clean
+checkout with an empty build folder, run record `route_band`) built commit
+e659052 through the clock tree and, with the checkout moved to commit
+7b94199 (global-route and route stages only), rebuilt from global routing;
+it stopped in the timing ECO stage (`GRT-0029`) after 2 hours 31 minutes of
+the second part, so it made no GDS and no sign-off. `signoff run
+signoff/pelite_bpc.toml --release` was not run. The hand-off views and
+reports (`make handoff`, which also runs `make hold-report` and `make
+port-latency`) are built from the final database and the sign-off's
+parasitics of the same layout, and wait for a layout that passes.
 
 ## Tools
 
