@@ -397,3 +397,29 @@ at most 1.704 ns with 0.124 ns of skew; in shift at ss the hold between
 the trees is +2.098 ns (clk_smp to clk_lnk) and +1.021 ns (clk_lnk to
 clk_smp); hold buffers 627 cells, 1.47% of the cell area; SRAM input hold
 +0.126 to +2.352 ns at ss (est.).
+
+Two faults read from the signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late ``clk_smp`` leaf (OpenSTA on ``6_final.odb`` with the sign-off's
+ss SPEF, capture clock of ``u_bank_array.bank5.data[8]``)::
+
+   u_clock_mux_smp.u_mux/X          mux2_8     0.642   15 loads, 0.138 pF
+   clock_smp_root_1_buffer/X        clkbuf_16  0.626   0.270 pF
+   clock_smp_repeater_1_1_buffer/X  clkbuf_16  0.930   0.637 pF
+   clock_smp_tap_1_1_0_buffer/X     clkbuf_16  1.652   0.946 pF, slew 1.390 ns
+   clock_smp_tap_1_1_0_4_buffer/X   clkbuf_16  1.581   0.457 pF
+   bank5.data[8]/CLK                           0.581   slew 1.242 ns
+                                               6.222
+
+Tap ``clock_smp_tap_1_1_0`` is the one that also feeds the ``clk0`` leaf
+buffers of N2 and S1, and its routed net carries 0.946 pF, where the tree
+script's estimate for a tap was about 0.12 pF plus about 0.1 pF for the two
+SRAM wires. Hanging the far banks' ``clk0`` buffers on a register tap is
+what makes this branch 2.8 ns late; they need a branch of their own.
+
+``wire20559`` (VDD in 5 pieces in LVS) is a ``buf_2`` at x = 442.52 um,
+between the northwest bank's data edge (436.78 um) and its met4 ring strap
+(443.56 um); its well tie is the smallest of the five VDD pieces. The ECO's
+stop names ``wire20282``, a ``buf_6`` at 1,096.64, 718.08 um in the band,
+whose cause is not known.

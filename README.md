@@ -106,15 +106,16 @@ Open:
   signed off had them added only after the route stage, and at the
   northwest bank a net rerouted in an antenna round crosses one escape: two
   nets open and one short. The next route from make (e61b944) is the test.
-- VDD in five pieces in LVS (the smallest with a repeater's well tie by the
-  northwest bank's ring strap), not yet traced.
+- VDD in five pieces in LVS: the smallest is the well tie of a repeater
+  placed between the northwest bank's data edge and its met4 ring strap.
 - Scan stitching ends chain 7 on the clk_lnk reset synchronizer's second
   stage, next to `scan_out[7]`: an unlisted crossing, and the `scan_clk`
   port skew (1.828 ns against 1.2) comes from the same flop. The stitch must
   not end a chain on a synchronizer.
 - Clock slew at tt (up to 856 ps against 150 ps), and clk_smp insertion
   and skew on the final layout (6.180 ns and 2.800 ns at ss, both at
-  `u_bank_array.bank5.data[8]`, not yet traced). Before routing the tree script's
+  `u_bank_array.bank5.data[8]`: its tap also feeds the `clk0` buffers of
+  N2 and S1 and drives 0.946 pF routed). Before routing the tree script's
   estimate was 3.514 ns at ss, against 3.5 ns: half of the delay is spent
   before the first repeater, and the trunk to the west end costs about
   0.6 ns per mm at ss (run record `cts_band`).
