@@ -150,6 +150,32 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
+# The longer side of a set of sinks' bounding box
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Sets split by count can still be long where the sinks are sparse: on the
+# routed band layout one tap's 200 sinks spanned 680 um, its net carried
+# 0.946 pF and its leaves came 2.8 ns after the earliest. A set longer than
+# a span (um) is halved again, as long as each half keeps at least a given
+# number of sinks.
+proc compact_parts {parts span least} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set result {}
+  foreach part $parts {
+    if {[llength $part] >= 2 * $least && [sink_span $part] > $span * $micron} {
+      lappend result {*}[compact_parts [split_sinks $part 2] $span $least]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
+}
+
 # The sink nearest a point, whose row is a legal spot for a buffer beside it
 proc nearest_sink {sinks x y} {
   set best ""
@@ -200,10 +226,13 @@ proc build_tree {name sinks driver_net sizes} {
     return 0
   }
   set rest [lassign $sizes size]
-  set parts [expr {max(1, round([llength $sinks] / double($size)))}]
+  set parts [split_sinks $sinks [expr {max(1, round([llength $sinks] / double($size)))}]]
+  if {![llength $rest]} {
+    set parts [compact_parts $parts $::leaf_span 4]
+  }
   set index 0
   set count 0
-  foreach part [split_sinks $sinks $parts] {
+  foreach part $parts {
     set net [trunk_buffer ${name}_$index {*}[nearest_sink $part {*}[centre $part]] $driver_net]
     incr count [expr {1 + [build_tree ${name}_$index $part $net $rest]}]
     incr index
@@ -220,10 +249,18 @@ proc build_tree {name sinks driver_net sizes} {
 # count to keep the loads of each level alike. Each tap has a repeater of its
 # own halfway from the root, so that a root net spans at most half the die
 # and a repeater drives one wire. The tree builder's own trees had three
-# levels below a tap of 200 sinks, one more than needed.
+# levels below a tap of 200 sinks, one more than needed. A tap's sinks lie
+# within 400 um, and a leaf's within 120 um, where the count allows, so a
+# repeater can feed more than one tap.
 set root_count 4
 set tap_size 200
-set leaf_size 28
+set ::leaf_span 120
+set tap_span 400
+# A leaf of 28 sinks gave the registers' clock pins edges of 0.18 ns on
+# average at tt on the routed layout (0.22 ns behind the clkbuf_8 leaves of
+# the trim that followed), against the sign-off's 150 ps, so a leaf serves
+# 16, within 120 um.
+set leaf_size 16
 lassign [$mux getLocation] root_x root_y
 set ::clock_smp_taps {}
 set buffer_count 0
@@ -238,11 +275,14 @@ foreach section_sinks [split_sinks $sinks $root_count] {
     lassign [centre $part] part_x part_y
     set halfway [nearest_sink $sinks [expr {($root_x + $part_x) / 2}] [expr {($root_y + $part_y) / 2}]]
     set repeater [trunk_buffer clock_smp_repeater_${section}_$tap {*}$halfway $root_trunk]
-    incr buffer_count [expr {1 + [build_tree clock_smp_tap_${section}_$tap $part $repeater [list [llength $part] $leaf_size]]}]
-    lappend ::clock_smp_taps clock_smp_tap_${section}_${tap}_0_buffer
-    incr tap
+    incr buffer_count
+    foreach piece [compact_parts [list $part] $tap_span $leaf_size] {
+      incr buffer_count [build_tree clock_smp_tap_${section}_$tap $piece $repeater [list [llength $piece] $leaf_size]]
+      lappend ::clock_smp_taps clock_smp_tap_${section}_${tap}_0_buffer
+      incr tap
+    }
   }
-  incr tap_count $taps
+  incr tap_count $tap
   incr section
 }
 # Gate roots
@@ -285,9 +325,10 @@ foreach gate_group $gate_groups {
 }
 
 # Gated branches
-# A gate drives a buffer beside it for every 280 flops, and each of those a
-# leaf for every 28, since the sdlclkp_4 gave a 1.8 ns edge on 0.4 pF at
-# ss. The gate then sits where a repeater would, with as many stages below
+# A gate drives a buffer beside it for every 140 flops, and each of those a
+# leaf for every 16, since the sdlclkp_4 gave a 1.8 ns edge on 0.4 pF at
+# ss. (With one buffer for every 280 flops, nine or ten leaves each, those
+# buffers had 0.73 to 0.75 ns edges at tt on the routed layout.) The gate then sits where a repeater would, with as many stages below
 # it as a tap, and the post-tree script delays the early ones.
 set ::clock_smp_gates {}
 set gate_index 0
@@ -300,7 +341,7 @@ foreach iterm $gate_pins {
       lappend gated [list $load {*}[[$load getInst] getLocation]]
     }
   }
-  incr buffer_count [build_tree clock_smp_gate_$gate_index $gated [[$gate findITerm GCLK] getNet] [list 280 $leaf_size]]
+  incr buffer_count [build_tree clock_smp_gate_$gate_index $gated [[$gate findITerm GCLK] getNet] [list 140 $leaf_size]]
   foreach inst [$block getInsts] {
     if {[regexp "^clock_smp_gate_${gate_index}_\\d+_buffer\$" [$inst getName]]} {
       $inst setLocation {*}[$gate getLocation]

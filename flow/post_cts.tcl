@@ -7,31 +7,35 @@ proc pin_name {iterm} {
 }
 
 # SRAM clock pins
-# Each bank's clk0 gets a leaf buffer of its own beside the register nearest
-# the pin, fed from that register's tap, so that it lands with the leaves.
-# On a leaf net the pin's wire made clk0 the latest sink by 0.2 ns at ss,
-# and a buffer fed from the tap of the bank's input flops loaded that tap
-# with a long wire and delayed the whole tree. The pins face keep-outs, so
-# the legalizer would move a buffer placed at the pin itself far away.
+# Each bank's clk0 has a branch of its own: a buffer beside the register tap
+# nearest the pin, fed from that tap's repeater, and a leaf buffer beside the
+# register nearest the pin. The routed band layout hung the leaf buffers of
+# N2 and S1 on one register tap, whose net then carried 0.946 pF and whose
+# registers came 2.8 ns after the earliest. The pins face keep-outs, so the
+# legalizer would move a buffer placed at the pin itself far away.
+set ::clock_smp_sram_taps {}
 set bank_index 0
 foreach name $::sram_banks {
   set sram [$block findInst $name]
   set pin [[$sram findITerm clk0] getBBox]
-  set spot [nearest_sink $::clock_smp_sinks [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  foreach sink $::clock_smp_sinks {
-    if {[lrange $sink 1 2] eq $spot} {
-      set leaf [[lindex $sink 0] getNet]
-      break
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  foreach tap_name $::clock_smp_taps {
+    set tap [$block findInst $tap_name]
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
     }
   }
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tap_net [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set sram_net [trunk_buffer clock_smp_sram_$bank_index {*}$spot $tap_net]
+  set branch_net [trunk_buffer clock_smp_sram_tap_$bank_index {*}[$nearest getLocation] \
+    [[$nearest findITerm A] getNet]]
+  set sram_net [trunk_buffer clock_smp_sram_$bank_index {*}[nearest_sink $::clock_smp_sinks $pin_x $pin_y] $branch_net]
   [$sram findITerm clk0] connect $sram_net
-  utl::info FLW 941 "$name clk0 on a leaf buffer fed from [$tap_net getName]."
+  lappend ::clock_smp_sram_taps clock_smp_sram_tap_${bank_index}_buffer
+  utl::info FLW 941 "$name clk0 on a branch beside [$nearest getName]."
   incr bank_index
 }
 
@@ -84,12 +88,12 @@ proc mean {values} {
 # with those of the latest tap. A gate's enable path is then shortened by
 # no more than its own branch.
 #
-# The SRAM clock buffers are left early. A bank launches its read data on
-# the falling edge into the block buffer, whose budget is the low phase, so
-# a clk0 behind the block buffer's clock takes its lag off that budget
-# (0.46 ns at NW when the SRAM buffers were balanced too). An early clk0
-# also adds to the hold margin at the SRAM inputs, and the write paths into
-# the banks have a whole cycle.
+# The SRAM branches are balanced to land 0.3 ns ahead of the latest tap. A
+# bank launches its read data on the falling edge into the block buffer,
+# whose budget is the low phase, so a clk0 behind the block buffer's clock
+# takes its lag off that budget (0.46 ns at NW when the SRAM buffers were
+# balanced with the taps). An early clk0 also adds to the hold margin at the
+# SRAM inputs, and the write paths into the banks have a whole cycle.
 set_case_analysis 0 [get_ports test_mode]
 set branches {}
 foreach name $::clock_smp_taps {
@@ -98,6 +102,10 @@ foreach name $::clock_smp_taps {
 foreach name $::clock_smp_gates {
   lappend branches [list $name CLK GCLK]
 }
+foreach name $::clock_smp_sram_taps {
+  lappend branches [list $name A X]
+}
+set sram_lead 0.3
 set delay_count 0
 foreach step {0.4 0.3} {
   set means {}
@@ -110,7 +118,8 @@ foreach step {0.4 0.3} {
   foreach branch $branches {
     lassign $branch name input output
     set time [dict get $means $name]
-    set stages [expr {int(round(($latest_branch - $time) / $step))}]
+    set target [expr {$name in $::clock_smp_sram_taps ? $latest_branch - $sram_lead : $latest_branch}]
+    set stages [expr {max(0, int(round(($target - $time) / $step)))}]
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -119,45 +128,15 @@ foreach step {0.4 0.3} {
       [$inst findITerm $input] connect $delay_net
       incr delay_count
     }
-    utl::info FLW 949 [format "%s: flops at %.3f ns against %.3f ns, %d stages added." $name $time $latest_branch $stages]
+    utl::info FLW 949 [format "%s: sinks at %.3f ns against %.3f ns, %d stages added." $name $time $target $stages]
   }
   estimate_parasitics -placement
 }
 
-# Leaf trim
-# A whole stage is too coarse for the last 0.3 ns, and the leaves of one
-# branch differ by their loads. Each leaf whose earliest flop leads that
-# target by more than 0.05 ns drops a size (clkbuf_8, then clkbuf_4), each about 0.1
-# to 0.3 ns slower, as long as its edge stays under 0.4 ns.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clock_smp_* [$inst getName]] || [string match clock_smp_sram_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]
-        && ![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-foreach size {8 4} {
-  set earliest {}
-  foreach inst $leaves {
-    dict set earliest $inst [tcl::mathfunc::min {*}[lmap iterm [clock_sinks [[$inst findITerm X] getNet]] {arrival $iterm}]]
-  }
-  set trimmed 0
-  foreach inst $leaves {
-    set slew [get_property [get_pins [pin_name [$inst findITerm X]]] slew_max]
-    if {[dict get $earliest $inst] < $latest_branch - 0.05 && $slew < 0.2 * $size / 4} {
-      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
-      incr trimmed
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 950 [format "%d leaves down to clkbuf_%d against %.3f ns." $trimmed $size $latest_branch]
-}
+# Leaves stay clkbuf_16. The leaf trim of the earlier trees (a clkbuf_8 or
+# clkbuf_4 for each leaf that led its branch) left those leaves with edges
+# of 0.22 to 0.32 ns at tt on the routed layout, against the sign-off's
+# 150 ps at the registers' clock pins.
 unset_case_analysis [get_ports test_mode]
 
 # Single-load buffers

@@ -97,10 +97,15 @@ for {set slice 0} {$slice < $count} {incr slice} {
   lappend chains [list $edge [serpentine $members $edge]]
 }
 
-# clk_lnk tail on the chain whose slice is nearest their centre, so that
-# only that chain crosses between the trees
+# clk_lnk flops on the chain whose slice is nearest their centre, so that
+# only that chain crosses between the trees. They go inside the chain, ahead
+# of its clk_smp flop nearest their centre, and not at its end: a chain
+# that ended on a clk_lnk flop (the second stage of the clk_lnk reset
+# synchronizer) drove its scan output, timed against clk_smp in functional
+# mode, from clk_lnk, which sign-off read as an unlisted crossing.
 if {[llength $lnk_flops]} {
   set x [expr {[tcl::mathop::+ {*}[lmap flop $lnk_flops {lindex $flop 1}]] / [llength $lnk_flops]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap flop $lnk_flops {lindex $flop 2}]] / [llength $lnk_flops]}]
   set best 0
   set best_distance ""
   foreach chain $chains index [lsearch -all $chains *] {
@@ -112,7 +117,18 @@ if {[llength $lnk_flops]} {
     }
   }
   lassign [lindex $chains $best] edge members
-  lset chains $best [list $edge [concat $members [serpentine $lnk_flops $edge]]]
+  set split 1
+  set split_distance ""
+  for {set position 1} {$position < [llength $members]} {incr position} {
+    lassign [lindex $members $position] inst member_x member_y
+    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+    if {$split_distance eq "" || $distance < $split_distance} {
+      set split $position
+      set split_distance $distance
+    }
+  }
+  lset chains $best [list $edge [concat [lrange $members 0 $split-1] [serpentine $lnk_flops $edge] \
+    [lrange $members $split end]]]
 }
 
 # Port places

@@ -32,7 +32,11 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
 # The keep-outs keep their rows and taps, so that every row is tapped and its
 # rails reach the met4 straps across the channel. Each keep-out is redrawn
 # around the taps inside it, because a tap under a blockage fails the
-# placement check.
+# placement check. Fill does not go under a keep-out, so a piece narrower
+# than 3 um between a tap and a cell left two n-wells closer than the
+# kit's spacing (19 nwell.2a markers on the routed band layout, 1.38 um
+# pieces beside the taps under N1's data-edge keep-out): such pieces stay
+# open.
 set all_taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -40,6 +44,7 @@ foreach inst [$block getInsts] {
     lappend all_taps [list [$tap xMin] [$tap yMin] [$tap xMax] [$tap yMax]]
   }
 }
+set min_piece [expr {3 * [$block getDbUnitsPerMicron]}]
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
@@ -71,13 +76,92 @@ foreach blockage [$block getBlockages] {
       if {$tap_y1 >= $high || $tap_y2 <= $low} {
         continue
       }
-      if {$tap_x1 > $left} {
+      if {$tap_x1 - $left >= $min_piece} {
         odb::dbBlockage_create $block $left $low $tap_x1 $high
       }
       set left [expr {max($left, $tap_x2)}]
     }
-    if {$left < $x2} {
+    if {$x2 - $left >= $min_piece || ($left == $x1 && $x2 > $left)} {
       odb::dbBlockage_create $block $left $low $x2 $high
     }
   }
 }
+
+# Untapped row pieces
+# A keep-out cuts the n-well of its rows, since fill does not go under it,
+# so a row piece between a keep-out and a bank's halo has a tap only where
+# the checkerboard happens to put one. The 10 um strips between the turned
+# banks' data edges and their keep-outs had none, and a repeater there was
+# a separate VDD piece in LVS on the routed band layout. Every open piece of
+# a row that can hold a cell gets a tap at its start, and one every twice
+# the tap distance, where it has none.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_width [$tap_master getWidth]
+set step [expr {2 * round($::env(TAP_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend row_taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set cuts {}
+  foreach blockage $hard {
+    lassign $blockage bx1 by1 bx2 by2
+    if {$by1 < $y2 && $by2 > $y1 && $bx1 < [$box xMax] && $bx2 > [$box xMin]} {
+      lappend cuts [list $bx1 $bx2]
+    }
+  }
+  set pieces {}
+  set left [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cx1 cx2
+    if {$cx1 > $left} {
+      lappend pieces [list $left $cx1]
+    }
+    set left [expr {max($left, $cx2)}]
+  }
+  if {$left < [$box xMax]} {
+    lappend pieces [list $left [$box xMax]]
+  }
+  set taps [expr {[dict exists $row_taps $y1] ? [dict get $row_taps $y1] : {}}]
+  foreach piece $pieces {
+    lassign $piece px1 px2
+    set start [expr {$origin + (($px1 - $origin + $site_width - 1) / $site_width) * $site_width}]
+    if {$px2 - $start < $tap_width} {
+      continue
+    }
+    set tapped 0
+    foreach tap $taps {
+      if {[lindex $tap 0] < $px2 && [lindex $tap 1] > $px1} {
+        set tapped 1
+        break
+      }
+    }
+    if {$tapped} {
+      continue
+    }
+    for {set x $start} {$x + $tap_width <= $px2} {incr x $step} {
+      set inst [odb::dbInst_create $block $tap_master "TAP_PIECE_$added"]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y1
+      $inst setPlacementStatus FIRM
+      incr added
+    }
+  }
+}
+utl::info FLW 915 "$added taps added in untapped row pieces."
