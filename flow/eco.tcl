@@ -5,6 +5,12 @@ load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/tie_padding.tcl
 set block [ord::get_db_block]
 
+# The flow's stages each bar the platform's list, and this one must too. The
+# release run of the band layout resized a repeater (wire20282) to
+# sky130_fd_sc_hd__probe_p_8, whose output is on met3 to met5 only, and the
+# incremental global route then stopped on GRT-0029.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extracted parasitics
 # The slow corner gets the maximum and the fast corner the minimum RC rules,
 # as sign-off reads them.
