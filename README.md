@@ -92,7 +92,10 @@ Closed:
   check-proofs`), so that survivor is explained (design review M1).
 - The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
-  port-latency`, `make handoff-check`), tested on the spine layout.
+  port-latency`, `make handoff-check`), run on the band layout of
+  route_band (third pass). Its figures fill the integration notes, the
+  hold report and the port latency table in `doc/`, marked as not signed
+  off.
 
 Open:
 
