@@ -95,6 +95,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer met1 \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 }
+
+# The turned banks' escapes join their nets now that routing is done.
+pin_escape::add_wires
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
 # Timing after the round

@@ -11,16 +11,14 @@
 # the edge, a via down to met3 there and 0.5 um of met3 on, on a met3 track
 # (the floorplan puts every data pin's center on one). The router leaves
 # alone any net that already has wires (laid first, the escapes' nets were
-# left unrouted), so for each call of detailed_route a net that has no wires
-# yet has its bank pin replaced by a block pin with the escape's shapes (met3
-# at and beyond the via, met4 from 0.3 um beyond the edge to the via), the
-# router routes the net to that pin, and afterwards the bank pin takes its
-# place again and the escape's wire is added to the net's route. The router
-# writes every net back without the escapes that it did not lay (all 150
-# were missing from the first routed layout, and sign-off found those nets
-# open), so after each call the escapes of all these nets are added again.
-# Antenna repair and the timing ECO take the wires of the nets they change,
-# which are then routed to their escapes again.
+# left unrouted), so during every call of detailed_route each of these nets
+# has its bank pin replaced by a block pin with the escape's shapes (met3 at
+# and beyond the via, met4 from 0.3 um beyond the edge to the via), and the
+# router routes the net to that pin. The escapes' wires join the nets only
+# once the route is final, at the end of the timing ECO. Added after each
+# call instead, they were read back by the next call (an antenna round),
+# which found a net that it had changed broken where its own route met the
+# escape and stopped (DRT-0206, run route_band, fourth pass).
 
 namespace eval pin_escape {
   variable swapped {}
@@ -71,7 +69,7 @@ proc pin_escape::escapes {} {
   return $escapes
 }
 
-# Bank pins of unrouted nets become block pins at their escapes.
+# Bank pins become block pins at their escapes.
 proc pin_escape::swap_in {} {
   variable swapped
   set block [ord::get_db_block]
@@ -82,9 +80,6 @@ proc pin_escape::swap_in {} {
   set index 0
   foreach escape [escapes] {
     lassign $escape net iterm x_in x_out y edge
-    if {[$net getWire] ne "NULL"} {
-      continue
-    }
     set bterm [odb::dbBTerm_create $net pin_escape_$index]
     $bterm setIoType [expr {[$iterm getIoType] eq "OUTPUT" ? "INPUT" : "OUTPUT"}]
     set bpin [odb::dbBPin_create $bterm]
@@ -107,9 +102,7 @@ proc pin_escape::swap_in {} {
   }
 }
 
-# The bank pins come back, and every turned-bank data net gets its escape's
-# wire. The router writes each net back without the escape that it did not
-# lay, so after every call the escapes of all these nets are added again.
+# The bank pins come back.
 proc pin_escape::swap_out {} {
   variable swapped
   foreach entry $swapped {
@@ -118,6 +111,10 @@ proc pin_escape::swap_out {} {
     $iterm connect $net
   }
   set swapped {}
+}
+
+# Every turned-bank data net gets its escape's wire, once routing is done.
+proc pin_escape::add_wires {} {
   set block [ord::get_db_block]
   set tech [$block getTech]
   set met4 [$tech findLayer met4]
