@@ -279,8 +279,13 @@ worked through like a finding, to see whether its condition can arise.
      - ``make check-proofs`` (abc pdr from a start of zeros)
    * - M2
      - The packer's room test for a block's first step stuck at 1
-     - Not shown. The header case is ruled out by argument, the full FIFO
-       only by the read credit's reserve, which rests on the search in
-       ``model/credit_bound.c``. A proof on the coder stayed undecided
-       after an hour. Listed as a miss.
-     - no run or stress run reached the condition
+     - Cannot change an output. The test decides only while no data word
+       can leave, which is while the record's header entry waits, the FIFO
+       is full or a flush is on. A proof on the coder, with free samples
+       and a free link, shows that the read credit never lets the first two
+       cases arise. A step taken in a flush cycle leaves only stage
+       registers that are loaded again with their next valid flag and
+       accumulator bytes that no sent word holds, which is argued from the
+       RTL.
+     - ``make check-proofs`` (abc pdr from a start of zeros, 15 to 20
+       minutes). With the credit's FIFO term removed, it fails at step 18.

@@ -1077,13 +1077,22 @@ Two mutants survive:
   with and without that reset in every cycle, with write data and address
   compared in write cycles. That the macro ignores data and address
   outside a write is argued from the RTL, not proved.
-- The packer's first-step room test stuck at 1. Its condition needs a
-  block's first step waiting with 16 or more bytes ahead of it while no
-  word leaves. The header case is ruled out by argument, but the full FIFO
-  is ruled out only by the credit's reserve of FIFO entries, which rests on
-  the exhaustive search in ``model/credit_bound.c``. No run or stress run
-  reached the condition, and a proof on the coder was still undecided
-  after an hour of abc pdr, so this survivor is a listed miss.
+- The packer's first-step room test stuck at 1 cannot change an output
+  either. Its condition needs a block's first step waiting with 16 or more
+  bytes ahead of it while no data word can leave, that is while the
+  record's header entry waits, the FIFO is full or a flush is on. A second
+  proof (``make check-proofs``, 15 to 20 minutes) shows that the read
+  credit never lets this happen outside a flush. It keeps the coder as
+  written but for the magnitude register, whose OR of the magnitudes is
+  left free with its bit length as the exponent. The FIFO's free count may
+  rise to 16 at any time and falls only by the coder's writes or to zero
+  for a flush. The proof fails within 18 cycles when the credit's FIFO
+  term is removed. In a flush cycle the mutant may take the step, but the
+  flush clears every pointer and valid flag at the same edge. The stage
+  registers that the step loaded are loaded again with their next valid
+  flag, and its accumulator bytes reach the FIFO only in the unused high
+  half of an entry until a later step overwrites them. That part is argued
+  from the RTL, not proved.
 
 The bench also passes on the synthesized netlist and on the netlist of the
 routed layout, from three random start states and from all ones (the

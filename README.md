@@ -58,10 +58,11 @@ item with its figure. Figures name their run; the run table
 | Last SRAM read to first FIFO word | <= 10 cycles | RTL assertion, holds in every bench run | bench |
 | Cells | near 34,000 (limit 68,000) | 38,656 at LANES = 3 | synth_lanes3 |
 | Coverage | 90% of lines and branches | 100% of lines (579) and branches (299) | bench and coverage check, commit e0fb1a5 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; one survivor proved harmless, one listed | mutants check, commit e0fb1a5 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; both survivors shown unable to change an output | mutants check, commit e0fb1a5 |
 | Bench on the synthesized and final netlists | passes | passes (gatesim, 24 items) | route_band, third pass |
 | Scan shift through every chain | passes | passed, 8 chains of 834 to 991 flops, 1,247 shift cycles at 40 ns, on the final netlist | route_band, third pass |
 | Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in about 6 minutes | make check-proofs, commit e0fb1a5 |
+| Proof that the packer's first-step room test never decides outside a flush (mutant M2) | passes | PASS, abc pdr in 15 to 18 minutes | make check-proofs, commit 09c4024 |
 | Four-state run after reset | no unknown control output | passed | check-fourstate on the RTL, beside route_band's checks |
 
 ## What is closed and what is open
@@ -89,7 +90,10 @@ Closed:
 - Mutants: 28 of 30 over all modules and 20 of 20 in control logic. The
   credit run catches the read credit's off-by-one. The ingest's zero-fill
   flag without reset is proved unable to change an output (`make
-  check-proofs`), so that survivor is explained (design review M1).
+  check-proofs`), so that survivor is explained (design review M1). The
+  packer's first-step room test stuck at 1 is proved unable to decide
+  outside a flush, and a step that it takes in a flush cycle is cleared or
+  overwritten before any output sees it (design review M2).
 - The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
   port-latency`, `make handoff-check`), run on the band layout of
@@ -125,8 +129,6 @@ Open:
 - Utilization on the final layout is 49.9% against 46 +/- 2% (the repair
   buffers and 1,561 diodes added after placement).
 - Global routing ends with 3D overflow 92; detailed routing clears it.
-- The packer's first-step room test stuck at 1 survives the mutant check
-  (design review M2).
 - The hand-off tables and views, the integration notes' figures and the
   release run wait for a layout that passes sign-off.
 
