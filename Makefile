@@ -62,8 +62,8 @@ PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_cts.tcl \
 	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
-ROUTE_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl flow/tie_padding.tcl \
-	flow/pin_escape.tcl
+DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl flow/pin_escape.tcl
+ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco.tcl flow/tie_padding.tcl flow/pin_escape.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)
@@ -71,7 +71,8 @@ $(STAMPS)/floorplan.sum: INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.sum: INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sum: INPUTS = $(CTS_INPUTS)
 $(STAMPS)/grt.sum: INPUTS = $(GRT_INPUTS)
-$(STAMPS)/route.sum: INPUTS = $(ROUTE_INPUTS)
+$(STAMPS)/drt.sum: INPUTS = $(DRT_INPUTS)
+$(STAMPS)/route.sum: INPUTS = $(ECO_INPUTS)
 $(STAMPS)/final.sum: INPUTS = $(FINAL_INPUTS)
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -108,11 +109,17 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# The timing ECO repairs on extracted parasitics and reroutes what it
-# touched, before fill.
-$(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.sum
+# Detailed routing and its antenna rounds, kept apart from the timing ECO so
+# that the ECO can run again on the same routed database
+$(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb
+	touch $@
+
+# The timing ECO repairs on extracted parasitics and reroutes what it
+# touched, before fill.
+$(STAMPS)/route.done: $(STAMPS)/drt.done $(STAMPS)/route.sum
+	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
