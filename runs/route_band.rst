@@ -423,3 +423,163 @@ between the northwest bank's data edge (436.78 um) and its met4 ring strap
 (443.56 um); its well tie is the smallest of the five VDD pieces. The ECO's
 stop names ``wire20282``, a ``buf_6`` at 1,096.64, 718.08 um in the band,
 whose cause is not known.
+
+Fourth pass: the causes read from the third pass
+------------------------------------------------
+
+The fourth pass (run ``route_band, fourth pass``) rebuilt the flow from the
+floorplan at commit 606cb8e with one fix for each fault that the third
+pass's sign-off and release run had found:
+
+.. list-table:: Changes of the fourth pass
+   :header-rows: 1
+
+   * - Fault in the third pass
+     - Cause
+     - Change
+   * - ``clk_smp`` at 3.380 to 6.180 ns at ss
+     - one register tap, its 200 sinks spread over 680 um, also fed the
+       ``clk0`` buffers of N2 and S1 (0.946 pF routed)
+     - each bank's ``clk0`` on a branch of its own beside the nearest tap,
+       fed by that tap's repeater and balanced 0.3 ns ahead of the latest
+       tap; taps split where their sinks span more than 400 um
+   * - 5,503 of 6,850 register clock pins over 150 ps at tt
+     - 28-sink leaves, many trimmed to ``clkbuf_8`` or ``clkbuf_4``
+       (0.22 to 0.32 ns edges at tt)
+     - leaves of 16 sinks within 120 um, all ``clkbuf_16``, no trim
+   * - VDD in five pieces in LVS
+     - a repeater in a 10 um row piece between the northwest bank's halo
+       and its keep-out, which had no tap
+     - a tap in every open row piece that had none (252 taps)
+   * - 19 ``nwell.2a`` markers
+     - keep-out slivers of 1.38 um between taps and cells, left without
+       fill
+     - keep-out pieces under 3 um are not drawn
+   * - crossings and ``scan_clk`` port skew (1.828 ns)
+     - chain 7 ended on the ``clk_lnk`` reset synchronizer, which then
+       drove ``scan_out[7]``
+     - the ``clk_lnk`` flops sit inside chain 7, between two lockup
+       latches
+   * - ECO stopped on GRT-0029
+     - ``eco.tcl`` did not set the platform's dont-use list, and the repair
+       resized ``wire20282`` to ``sky130_fd_sc_hd__probe_p_8`` (output on
+       met3 to met5)
+     - ``set_dont_use $::env(DONT_USE_CELLS)`` in the ECO
+
+The ECO's cause was found by running the ECO script again on the release
+run's routed database (4 threads) with a probe on ``wire20282``: a
+``buf_6`` before the repair, a ``probe_p_8`` after it, and both the
+incremental and a full global route then stopped on GRT-0029. With the
+dont-use list the same repair made it a ``buf_8`` and the incremental
+route ended normally. A third copy of that ECO without the incremental
+global route around the repair gave the same setup result (-0.407 ns,
+no buffer inserted, RSZ-0075 on every attempt to rebuffer), so the ECO
+keeps its incremental route.
+
+Tree and global route
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree script built 26 taps for 2,327 register sinks and 700
+``clkbuf_16``. Its own estimate (placement parasitics, ss) put the taps at
+2.558 to 3.395 ns before balancing, and the clock-target script on the
+tree's database measured ``clk_smp`` at 2.978 to 3.776 ns at ss (skew
+0.798 ns) and 1.717 to 2.177 ns at tt (skew 0.461 ns), ``clk_lnk`` at 1.537
+to 1.700 ns at ss. Read with the global route's parasitics (the stage's
+guides), 6 of 6,871 register clock pins were over 150 ps at tt (worst
+0.178 ns), against 5,503 on the third pass's routed layout.
+
+.. list-table:: Global route and repair, fourth pass
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Global route, 50 congestion passes (336 s)
+     - 3D overflow 363 (met1 1, met2 47, met3 268, met4 47); in the
+       congestion report 54 cells of one track, all on the south banks'
+       data edges; 3,668,681 um of wire
+   * - Repair after global routing, setup (func, ss)
+     - -2.990 ns on 617 endpoints before, -0.108 ns on 10 after
+   * - Repair after global routing, hold
+     - 362 endpoints before, -0.012 ns after against the 0.05 ns margin
+   * - Antenna repair, diodes only, 10% margin
+     - 652 nets over the ratio, then 59 and 8; 1,476 diodes
+
+First detailed route and its stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route (flow at commit 606cb8e, 8 threads, sharing the machine
+with the release run below for most of its time) went from 54,841
+violations after pass 0 to 413 after pass 12 and to 0 after pass 23, in
+1 hour 40 minutes. The first antenna round then found 102 nets over the
+ratio and put 154 diodes in. The router's next call began at 8,270
+violations and stopped at the end of its fourth pass::
+
+   Error: net19089 1 pin not visited #guides = 33
+   Error: checkConnectivity break, net net19089
+   [ERROR DRT-0206] checkConnectivity error.
+
+``net19089`` is a data net of the northwest bank. Commit e61b944 had added
+every escape's wire to its net after each call of the router, so the
+antenna round's call read those wires back, and on a net that the round had
+changed the router's own route no longer joined the escape in its
+connectivity graph. The flow's route script writes no database before its
+antenna rounds, so the whole stage was lost. Commit cbc8432 routes all 150
+nets to their escape pins in every call and adds the escapes' wires once,
+after the ECO's last call of the router. A release run of commit 606cb8e
+(``make signoff`` in a clean checkout with an empty build folder), started
+beside this one, had repeated the tree and the global route figure for
+figure (3D overflow 363, setup -0.108 ns and hold -0.012 ns after repair)
+and would have stopped at the same place, so it was ended in its detailed
+route.
+
+Detailed route with the escapes kept out of the nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make then rebuilt the route stage from the same global route (commit
+cbc8432, 8 threads). The detailed route repeated the first one pass for
+pass, to 0 violations after pass 23, in 1 hour 19 minutes, and the first
+antenna round again found 102 nets and put 154 diodes in.
+
+What sets the remaining setup misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third pass's worst setup path (``bank7`` ``dout0[7]`` into the block
+buffer, -1.221 ns at ss before the ECO) spends 2.169 ns in one repeater
+stage, ``wire19566`` (a ``buf_12`` at 1,928.78, 448.80 um) driving
+0.520 pF to ``wire20787``, which stands at 672.98, 1,302.88 um, at the top
+edge of the die, while the next load is in the band at 871.70, 867.68 um.
+``scripts/repeater_detours.tcl`` measures, for every buffer added after
+synthesis, how far it stands outside the box of the pins that it joins, and
+found the same pattern throughout:
+
+.. list-table:: Repeaters outside their pins' box
+   :header-rows: 1
+
+   * - Database
+     - Repeaters
+     - Over 100 um outside
+     - Over 300 um outside
+     - Farthest
+   * - third pass, final layout
+     - 9,083
+     - 173
+     - 97
+     - 868.1 um (``wire20714`` at 10.58, 19.04 um)
+   * - fourth pass, global route
+     - 9,282
+     - 167
+     - 98
+     - 921.1 um (``wire20964`` at 508.76, 1,305.6 um)
+
+``wire20964`` is typical. Its input net joins pins at 871.70, 745.28 and
+1,003.72, 748.00 um and its output goes to 1,259.02, 750.72 um, all in the
+middle of the band, yet it stands at the top of the channel between NW and
+N1. The band is not full where these nets run: cells take 55% to 67% of
+the row area in 200 x 100 um windows of the band's middle rows on the
+fourth pass's global route. The repair after global routing buffers each
+long net along its global route, and the congestion passes had sent these
+nets out of the band through the channels and back clearances, where
+tracks are free, so the repeaters follow the detour and the detailed route
+keeps it. The fix belongs in global routing (fewer detours from the band's
+horizontal tracks, or repeaters placed along the nets' direct path before
+the repair), and has not been tried.

@@ -17,19 +17,21 @@ south row face a central band of logic, with NW and SE turned at the
 northwest and southeast corners. It shows the metal layers and the banks'
 outlines, drawn by `make picture`.
 
-**Status: not signed off. Release 1.0 is not made.** The band layout now
-routes: detailed routing ends at zero violations after its antenna rounds,
-and no antenna violation is left. Its sign-off (run `route_band`, third
-pass, at commit e61b944) fails on timing, electrical rules, the clock slew
-and port skew, two open nets and one short at the northwest bank, a
-supply-connection open and a scan-chain crossing, and the own floorplan
-check fails on utilization (49.9% against 46 +/- 2%). The timing ECO stage
-that follows detailed routing stopped with an error before rerouting, so
-the layout that was signed off is the route stage's database before the
-ECO, with the turned banks' pin escapes added back by a script; it is not
-the output of one `make` run. `signoff/pending` lists every open sign-off
-item with its figure. Figures name their run; the run table
-(`runs/README.rst`) gives each run's commit.
+**Status: not signed off. Release 1.0 is not made.** The band layout
+routes: detailed routing ends at zero violations after its antenna rounds.
+The last complete sign-off (run `route_band`, third pass, at commit
+e61b944) fails on timing, electrical rules, the clock slew and port skew,
+two open nets and one short at the northwest bank, a supply-connection open
+and a scan-chain crossing, and the own floorplan check fails on
+utilization (49.9% against 46 +/- 2%). That layout is the route stage's
+database before the timing ECO, with the turned banks' pin escapes added
+back by a script, not the output of one `make` run. The fourth pass of
+`route_band` (commit cbc8432) carries one fix for each of those faults and
+is being routed; its tree and global-route figures are in the run record.
+The figures below are the third pass's unless the run column says
+otherwise. `signoff/pending` lists every open sign-off item with its
+figure. Figures name their run; the run table (`runs/README.rst`) gives
+each run's commit.
 
 ## Targets and results
 
@@ -103,47 +105,49 @@ Closed:
 
 Open:
 
-- Timing ECO after detailed routing: its repair reached setup -0.407 ns
-  (from -1.22) and put 197 hold buffers in, then its incremental global
-  route stopped on `GRT-0029` (a repeater pin "without geometries below
-  met4"); its cause was not found. Setup, hold, slew and capacitance stay
-  open with the figures above.
-- The router writes every net back without the escapes that it did not lay.
-  Commit e61b944 adds them again after every call, but the layout that was
-  signed off had them added only after the route stage, and at the
-  northwest bank a net rerouted in an antenna round crosses one escape: two
-  nets open and one short. The next route from make (e61b944) is the test.
-- VDD in five pieces in LVS: the smallest is the well tie of a repeater
-  placed between the northwest bank's data edge and its met4 ring strap.
-- Scan stitching ends chain 7 on the clk_lnk reset synchronizer's second
-  stage, next to `scan_out[7]`: an unlisted crossing, and the `scan_clk`
-  port skew (1.828 ns against 1.2) comes from the same flop. The stitch must
-  not end a chain on a synchronizer.
-- Clock slew at tt (up to 856 ps against 150 ps), and clk_smp insertion
-  and skew on the final layout (6.180 ns and 2.800 ns at ss, both at
-  `u_bank_array.bank5.data[8]`: its tap also feeds the `clk0` buffers of
-  N2 and S1 and drives 0.946 pF routed). Before routing the tree script's
-  estimate was 3.514 ns at ss, against 3.5 ns: half of the delay is spent
-  before the first repeater, and the trunk to the west end costs about
-  0.6 ns per mm at ss (run record `cts_band`).
+- Fixed in the flow and not yet judged by a sign-off (fourth pass, run
+  record `route_band`): the ECO's stop on `GRT-0029` (the ECO now sets the
+  platform's dont-use list; without it the repair had made a repeater a
+  `probe_p_8`, whose output has no shape below met3), the escapes dropped
+  or broken across router calls (all 150 nets are now routed to their
+  escape pins in every call, and the escapes' wires join the nets once
+  after the ECO), the VDD piece and the `nwell.2a` markers (a tap in every
+  untapped row piece, no keep-out sliver under 3 um), the chain end on the
+  clk_lnk reset synchronizer (the clk_lnk flops now sit inside chain 7),
+  and the clock slew and the late `clk_smp` tap (16-sink `clkbuf_16`
+  leaves, the SRAM `clk0` pins on branches of their own).
+- Setup at ss. The ECO's repair reached -0.407 ns on the third pass's
+  routed database and could not rebuffer (RSZ-0075). The worst paths run
+  through repeaters that the repair after global routing placed along
+  detoured global routes, up to 921 um outside the box of the pins that
+  they join (98 such repeaters over 300 um on the fourth pass's global
+  route). Hold, slew and capacitance stay open with the figures above.
+- clk_smp insertion at ss: the tree script's estimate on the fourth pass is
+  2.978 to 3.776 ns (skew 0.798 ns) against 3.5 ns and 0.6 ns; half of
+  the delay is spent before the first repeater, and the trunk to the west
+  end costs about 0.6 ns per mm at ss (run record `cts_band`).
 - Utilization on the final layout is 49.9% against 46 +/- 2% (the repair
   buffers and 1,561 diodes added after placement).
-- Global routing ends with 3D overflow 92; detailed routing clears it.
-- The hand-off tables and views, the integration notes' figures and the
-  release run wait for a layout that passes sign-off.
+- Global routing ends with 3D overflow (92 on the third pass, 363 on the
+  fourth); detailed routing clears it.
+- The hand-off tables and views come from the third pass's layout, which
+  is not signed off, and the release run waits for a layout that passes.
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run (`make signoff` in a clean
-checkout with an empty build folder, run record `route_band`) built commit
-e659052 through the clock tree and, with the checkout moved to commit
-7b94199 (global-route and route stages only), rebuilt from global routing;
-it stopped in the timing ECO stage (`GRT-0029`) after 2 hours 31 minutes of
-the second part, so it made no GDS and no sign-off. `signoff run
+Release 1.0 has not been made. Two release runs (`make signoff` in a clean
+checkout with an empty build folder, run record `route_band`) have been
+started. The first built commit e659052 through the clock tree and, with the
+checkout moved to commit 7b94199, rebuilt from global routing; it stopped in
+the timing ECO stage (`GRT-0029`) and made no GDS. The second, of commit
+606cb8e, repeated the working run's tree and global route figure for figure
+and was ended in its detailed route once the working run had stopped on an
+error (DRT-0206) that it would have met too. `signoff run
 signoff/pelite_bpc.toml --release` was not run. The hand-off views and
 reports (`make handoff`, which also runs `make hold-report` and `make
-port-latency`) are built from the final database and the sign-off's
-parasitics of the same layout, and wait for a layout that passes.
+port-latency`) are built from a final database and the sign-off's
+parasitics of the same layout; the tables in `doc/` come from the third
+pass's layout and say that it is not signed off.
 
 ## Tools
 
@@ -198,6 +202,6 @@ of its inputs changes.
 | `tests/` | vectors written by the model, four-state testbench |
 | `constraints/` | SDC for the modes func and shift, and the flow's SDC |
 | `flow/` | ORFS configuration by stage and the project's Tcl hooks |
-| `scripts/` | own checks: floorplan, utilization, scan shift, four-state, clock targets; hold report, port latency, hand-off check |
+| `scripts/` | own checks: floorplan, utilization, scan shift, four-state, clock targets; hold report, port latency, hand-off check; repeater detours |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
