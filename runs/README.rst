@@ -149,14 +149,14 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
    * - route_band, fourth pass
      - 606cb8e through global routing, cbc8432 from detailed routing
      - tree, global route with repair, detailed route; the first detailed
-       route stopped in its first antenna round (DRT-0206), the second ran
-       at this landing
+       route stopped in its first antenna round (DRT-0206), the second came
+       through that round and was in its second round at this landing
      - 252 taps added; 1,476 diodes after global routing
      - -2.990 before global-route repair, -0.108 after (func, ss)
      - -0.3 after global-route repair
      - -0.012 after global-route repair
      - 363 (3D, 50 passes); 54 cells of one track in the congestion report
-     - router 0 after pass 23
+     - router 0 after pass 23 and after the first antenna round
      -
 
    * - route_band, third pass

@@ -538,7 +538,11 @@ Detailed route with the escapes kept out of the nets
 Make then rebuilt the route stage from the same global route (commit
 cbc8432, 8 threads). The detailed route repeated the first one pass for
 pass, to 0 violations after pass 23, in 1 hour 19 minutes, and the first
-antenna round again found 102 nets and put 154 diodes in.
+antenna round again found 102 nets and put 154 diodes in. This time the
+round's call ran through: 8,270 violations after its first pass and 0 after
+its last, in 33 minutes. The second round found 9 nets over the ratio and
+put 17 diodes in, and its call was running at this landing, with the ECO,
+fill and sign-off still to come.
 
 What sets the remaining setup misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
