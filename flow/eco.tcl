@@ -86,14 +86,14 @@ global_route -end_incremental -allow_congestion
 # (detailed_route as wrapped there).
 source $::env(FLOW_DIR)/pin_escape.tcl
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer met1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The routing layers are the database's (set at the floorplan); this version
+# of the router refuses its own layer options (DRT-0509).
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 
 # Antennas on the rerouted nets
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer met1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
 
 # The turned banks' escapes join their nets now that routing is done.
