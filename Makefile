@@ -63,7 +63,8 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_c
 	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
 DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl flow/pin_escape.tcl
-ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco.tcl flow/tie_padding.tcl flow/pin_escape.tcl
+ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco_extract.tcl flow/eco.tcl flow/tie_padding.tcl \
+	flow/pin_escape.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)
@@ -120,6 +121,7 @@ $(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
 # touched, before fill.
 $(STAMPS)/route.done: $(STAMPS)/drt.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -11,15 +11,7 @@ set block [ord::get_db_block]
 # incremental global route then stopped on GRT-0029.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extracted parasitics
-# The slow corner gets the maximum and the fast corner the minimum RC rules,
-# as sign-off reads them.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner model} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
-  write_spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
-}
+# Extracted parasitics, from a session of their own (eco_extract.tcl)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
 }
@@ -101,6 +93,8 @@ pin_escape::add_wires
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
 # Timing after the round
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
 foreach {corner model} {slow max fast min} {
   extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
   write_spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
