@@ -541,8 +541,40 @@ pass, to 0 violations after pass 23, in 1 hour 19 minutes, and the first
 antenna round again found 102 nets and put 154 diodes in. This time the
 round's call ran through: 8,270 violations after its first pass and 0 after
 its last, in 33 minutes. The second round found 9 nets over the ratio and
-put 17 diodes in, and its call was running at this landing, with the ECO,
-fill and sign-off still to come.
+put 17 diodes in, and its call ended at 0 violations. The route stage wrote
+its database after 2 hours 15 minutes.
+
+ECO on the fourth pass's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ECO attempts (8 threads)
+   :header-rows: 1
+
+   * - Commit
+     - Result
+   * - cbc8432
+     - repair: setup -4.757 ns on 265 endpoints before (worst into the
+       block buffer, with the turned banks' data nets still ending at
+       their escapes, so short of the bank pins in the extraction), -0.057
+       ns on 2 after; hold -0.032 ns on 32 endpoints, 33 hold buffers,
+       +0.031 ns after; 1,582 nets to reroute; the incremental global
+       route ended normally (no GRT-0029), and the first router call
+       stopped at once: ``[ERROR DRT-0509] -bottom_routing_layer is
+       deprecated. Use set_routing_layers command instead.``
+   * - 8809a77
+     - the same repair, then 54 nets with diagonal wires at the first
+       router call, for example ``[ERROR DRT-1010] Unsupported
+       non-orthogonal wire begin=(40.83, 1297.78) end=(52.67, 1298.46),
+       layer met3 on net net90``
+
+The diagonal wires come from the extraction at the start of the ECO. Read
+back from a database written after ``extract_parasitics``, ``net90`` had
+become one ordered path whose branch restarts at 52.67, 1,299.65 um right
+after an extension point at 40.83, 1,297.78 um, where the route stage had
+written separate paths; the router took that join for a wire. Commit
+dff3f6d extracts in a session of its own (``flow/eco_extract.tcl``) and the
+ECO reads the SPEF files. That ECO was started at this landing and had not
+ended.
 
 What sets the remaining setup misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,8 +26,12 @@ and a scan-chain crossing, and the own floorplan check fails on
 utilization (49.9% against 46 +/- 2%). That layout is the route stage's
 database before the timing ECO, with the turned banks' pin escapes added
 back by a script, not the output of one `make` run. The fourth pass of
-`route_band` (commit cbc8432) carries one fix for each of those faults and
-is being routed; its tree and global-route figures are in the run record.
+`route_band` carries one fix for each of those faults. Its detailed route
+and antenna rounds end at zero violations, and its timing ECO repairs setup
+to -0.057 ns (2 endpoints) and hold to +0.031 ns before rerouting, but the
+ECO's router call has not yet run through (DRT-0509, then DRT-1010, each
+fixed; the third attempt was running at this landing), so it has no GDS or
+sign-off yet.
 The figures below are the third pass's unless the run column says
 otherwise. `signoff/pending` lists every open sign-off item with its
 figure. Figures name their run; the run table (`runs/README.rst`) gives
@@ -108,7 +112,8 @@ Open:
 - Fixed in the flow and not yet judged by a sign-off (fourth pass, run
   record `route_band`): the ECO's stop on `GRT-0029` (the ECO now sets the
   platform's dont-use list; without it the repair had made a repeater a
-  `probe_p_8`, whose output has no shape below met3), the escapes dropped
+  `probe_p_8`, whose output has no shape below met3; the fourth pass's
+  incremental route ends normally), the escapes dropped
   or broken across router calls (all 150 nets are now routed to their
   escape pins in every call, and the escapes' wires join the nets once
   after the ECO), the VDD piece and the `nwell.2a` markers (a tap in every
@@ -116,8 +121,14 @@ Open:
   clk_lnk reset synchronizer (the clk_lnk flops now sit inside chain 7),
   and the clock slew and the late `clk_smp` tap (16-sink `clkbuf_16`
   leaves, the SRAM `clk0` pins on branches of their own).
+- The fourth pass's ECO: its repair and incremental global route run
+  through, and its router call stopped first on DRT-0509 (layer options
+  this router refuses) and then on DRT-1010 (diagonal wires left by the
+  extraction in the same session); both are fixed in the flow and the
+  third attempt has not ended.
 - Setup at ss. The ECO's repair reached -0.407 ns on the third pass's
-  routed database and could not rebuffer (RSZ-0075). The worst paths run
+  routed database and -0.057 ns on the fourth pass's (2 endpoints, before
+  rerouting); neither could rebuffer (RSZ-0075). The worst paths run
   through repeaters that the repair after global routing placed along
   detoured global routes, up to 921 um outside the box of the pins that
   they join (98 such repeaters over 300 um on the fourth pass's global
