@@ -148,15 +148,18 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
 
    * - route_band, fourth pass
      - 606cb8e through global routing, cbc8432 from detailed routing
-     - tree, global route with repair, detailed route; the first detailed
-       route stopped in its first antenna round (DRT-0206), the second came
-       through that round and was in its second round at this landing
+     - tree, global route with repair, detailed route and antenna rounds
+       (the first attempt stopped on DRT-0206); the timing ECO's repair
+       (setup -0.057 ns on 2 endpoints, 33 hold buffers) and then its
+       router call stopped (DRT-0509, DRT-1010); a third ECO was running at
+       this landing
      - 252 taps added; 1,476 diodes after global routing
      - -2.990 before global-route repair, -0.108 after (func, ss)
      - -0.3 after global-route repair
      - -0.012 after global-route repair
      - 363 (3D, 50 passes); 54 cells of one track in the congestion report
-     - router 0 after pass 23 and after the first antenna round
+     - router 0 after pass 23 and after each of two antenna rounds (111
+       nets, 171 diodes)
      -
 
    * - route_band, third pass
