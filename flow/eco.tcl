@@ -83,8 +83,12 @@ source $::env(FLOW_DIR)/pin_escape.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 
 # Antennas on the rerouted nets
+# The repair routes its diodes' nets globally, and without -allow_congestion
+# it marks every guide congested where the band's south data edges keep
+# their overflow; the router then refuses them all (DRT-0352, fourth pass,
+# after the ECO's first route had reached 0 violations).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
 
