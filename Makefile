@@ -121,8 +121,10 @@ $(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
 # touched, before fill.
 $(STAMPS)/route.done: $(STAMPS)/drt.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_SPEF=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_report \
+	  ECO_SPEF=5_2_after_eco ECO_REPORT=1
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

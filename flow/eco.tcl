@@ -96,18 +96,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 pin_escape::add_wires
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
-# Timing after the round
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner model} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
-  write_spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
+# The database is written at once. Timing after the round is read in a
+# session of its own (eco_extract.tcl): the escapes' block pins, made and
+# removed around each router call, leave the timing graph of this session
+# with pins that no longer exist, and its first timing report after the
+# extraction stopped on them ([CRITICAL ORD-2008] unknown master term type,
+# fourth pass, with the ECO's route and antenna rounds done).
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
