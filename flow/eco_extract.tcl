@@ -10,6 +10,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
+if {![info exists ::env(ECO_SPEF)]} {
+  set ::env(ECO_SPEF) 5_2_eco
+}
+
 # The slow corner gets the maximum and the fast corner the minimum RC rules,
 # as sign-off reads them.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
