@@ -567,14 +567,37 @@ ECO on the fourth pass's routed database
        non-orthogonal wire begin=(40.83, 1297.78) end=(52.67, 1298.46),
        layer met3 on net net90``
 
+   * - dff3f6d
+     - the same repair; the router call went from 14,280 violations after
+       its first pass to 0 after its seventeenth (28 min, beside a release
+       run's detailed route), and the antenna check then found 21 nets
+       over the ratio. The repair put 35 diodes in, and the next router
+       call stopped at once: ``[ERROR DRT-0352] Input route guides are
+       congested.`` Without ``-allow_congestion``, ``repair_antennas``
+       clears the global router's permission to keep congestion, so the
+       incremental route of the diodes' nets marked the guides congested
+       where the south banks' data edges keep their overflow.
+   * - 52c1558 (``repair_antennas -allow_congestion``)
+     - the same repair and route to 0 violations; antenna rounds of 21
+       nets (35 diodes, rerouted to 0 in 24 min) and 2 nets (3 diodes, to
+       0); no net over the ratio after the escapes' wires were added. The
+       session then extracted both corners and stopped at its first timing
+       report: ``[CRITICAL ORD-2008] unknown master term type``. The
+       escapes' block pins, made and removed around each router call, had
+       left the session's timing graph with pins that no longer exist.
+       The ECO wrote its database only at its end, so the round was lost.
+
 The diagonal wires come from the extraction at the start of the ECO. Read
 back from a database written after ``extract_parasitics``, ``net90`` had
 become one ordered path whose branch restarts at 52.67, 1,299.65 um right
 after an extension point at 40.83, 1,297.78 um, where the route stage had
 written separate paths; the router took that join for a wire. Commit
 dff3f6d extracts in a session of its own (``flow/eco_extract.tcl``) and the
-ECO reads the SPEF files. That ECO was started at this landing and had not
-ended.
+ECO reads the SPEF files (third row of the table). Commit 52c1558 gives
+the antenna repair ``-allow_congestion``, and commit e94b2d1 writes the
+ECO's database as soon as its route and antenna rounds are done and reads
+the timing after the ECO in an extraction session of its own
+(``flow/eco_extract.tcl`` with ``ECO_REPORT=1``).
 
 What sets the remaining setup misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
