@@ -93,12 +93,6 @@ from = ["rst_lnk_n"]
 to = ["u_reset_sync_lnk.sync_stage1", "u_reset_sync_lnk.sync_stage2"]
 reason = "rst_lnk_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_lnk"
 
-[[crossing]]
-scheme = "other"
-from = ["u_framer.*"]
-to = ["scan_out"]
-reason = "the clk_lnk flops form the tail of one chain, so its scan_out is driven from clk_lnk; scan_out carries data only in shift mode, and functional mode has a false path to it"
-
 # Scan lockup latches
 [[allow]]
 what = "latch"
