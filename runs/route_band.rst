@@ -599,6 +599,117 @@ ECO's database as soon as its route and antenna rounds are done and reads
 the timing after the ECO in an extraction session of its own
 (``flow/eco_extract.tcl`` with ``ECO_REPORT=1``).
 
+ECO and sign-off of the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route`` at commit 3342a26 (8 threads, beside a release run's
+detailed route) ran the ECO through in 61 minutes, and ``make final``
+wrote the GDS 2 minutes later.
+
+.. list-table:: ECO at commit 3342a26
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Timing before the ECO (extracted, escapes not yet joined)
+     - setup -4.76 ns (TNS -232.5 ns), hold -0.03 ns
+   * - ``repair_design``
+     - 244 slew and 34 capacitance violations; 139 cells resized, 23
+       buffers in 278 nets
+   * - ``repair_timing -setup``
+     - 265 endpoints; 189 cells resized, 4 buffers, 17 clones, 26 pin
+       swaps; RSZ-0062 (not all repaired), RSZ-0075 on every rebuffer
+   * - ``repair_timing -hold``
+     - 32 endpoints, 33 hold buffers
+   * - Reroute
+     - 1,582 nets; router 0 violations after its last pass (30 min); antenna
+       rounds of 21 nets (35 diodes, 20 min) and 2 nets (3 diodes); 0 nets
+       over the ratio with the escapes joined
+   * - Timing after the ECO (extraction session of its own)
+     - setup -6.69 ns (TNS -636.1 ns), hold +0.02 ns
+
+The ECO made setup worse. Its worst path (bank3 ``dout0[19]`` into the
+block buffer) runs through ``wire21820``, a ``buf_6`` that
+``repair_design`` put at 1,682.22, 875.84 um to split a long net whose
+loads stand at 710, 680 um. The reroute then took its output net
+``net21819`` over 6,340 um of wire for a box of 1,176 um (1.05 pF, 2.2 ns
+in the buffer and 5.4 ns at its load). A scratch script (routed wire length
+against the box of each net's pins, ``openroad -python``) counts the
+detours:
+
+.. list-table:: Nets routed far beyond their pins' box, fourth pass
+   :header-rows: 1
+
+   * - Database
+     - Nets
+     - Over 500 um longer
+     - Over 1 mm
+     - Over 2 mm
+     - Longest detour
+   * - route stage, before the ECO
+     - 46,842
+     - 97
+     - 39
+     - 15
+     - ``net20991``, 5,948 um for 1,095 um
+   * - after the ECO
+     - 46,919
+     - 113
+     - 47
+     - 21
+     - ``net21819``, 6,340 um for 1,176 um
+
+The nets that the ECO rips up are routed again into a band whose
+horizontal tracks the rest of the design already holds, so the global
+router sends them out through the channels and back clearances, as it did
+with the longest nets of the first route. Clock nets detour too: in the
+route stage ``clock_smp_repeater_0_0`` runs 4,354 um for a box of 1,278
+um, and ``clk_smp`` reaches 5.061 ns at ss on the final layout against the
+tree script's 3.776 ns before routing.
+
+.. list-table:: Sign-off, fourth pass (``signoff run``, -j 7, 13 min 22 s; commit 3342a26)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, antenna, drc, lvs, parasitics
+     - pass (0 opens, 0 shorts, 0 router violations; LVS compared 144,188
+       instances and 47,309 nets; 236 KLayout rules clean); each failed
+       only on its third-pass pending row, since removed
+   * - crossings
+     - one stale entry (a chain ending on ``u_framer``) matched nothing;
+       removed at commit a9b1d6c, and ``signoff run --only crossings``
+       then passed 6 of 6
+   * - slack
+     - setup -6.692 / -2.346 / -0.043 ns at ss / tt / ff (351 / 65 / 10
+       endpoints); hold, recovery, removal, output and shift-mode checks
+       pass at every corner (hold +0.103 / +0.001 / +0.017 ns)
+   * - electrical
+     - 953 / 251 / 130 slew pins and 38 / 17 / 10 capacitance pins over at
+       ss / tt / ff, led by the detoured nets; fanout and port buffers pass
+   * - clocks
+     - ``clk_smp`` port skew 0.826 ns at ss and 0.506 ns at tt (limit
+       0.5); clock slew at tt up to 570 ps on 22 of 6,851 pins (5,503 on
+       the third pass); ``scan_clk`` and ``clk_lnk`` pass
+   * - everything else
+     - pass (bench, gatesim, equiv, rtl, mutants, power, ir, grid, sdc,
+       constrained, exceptions, corners, goals); record open
+   * - Verdict
+     - ``SIGNOFF FAIL pelite_bpc (not signed off): 21 passed; failed:
+       routing, drc, lvs, parasitics; open: crossings, slack, clocks,
+       electrical, record``
+
+The own checks on the final database (``make -k check-scan check-fourstate
+check-clock check-floorplan``, 6 min 43 s): scan shift passed through all
+eight chains (1,247 cycles at 40 ns; chain 7 is clk_smp, clk_lnk, clk_smp
+with 2 lockup latches and ends on ``u_reset_sync_smp.sync_stage2``),
+four-state passed, hold buffers 709 cells and 1.61% of the cell area; the
+clock targets missed (``clk_smp`` 3.031 to 5.061 ns at ss, skew 2.029 ns)
+and the floorplan check missed utilization (51.6%, or 44.4% without the
+buffers added in placement). ``make check-proofs`` on the same RTL
+(commit cb3ab32, beside the route runs) passed M1 in 6 min 13 s and M2 in
+1 h 9 min 48 s, four times its time on a quiet machine.
+
 What sets the remaining setup misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -642,3 +753,14 @@ tracks are free, so the repeaters follow the detour and the detailed route
 keeps it. The fix belongs in global routing (fewer detours from the band's
 horizontal tracks, or repeaters placed along the nets' direct path before
 the repair), and has not been tried.
+
+The fourth pass's ECO shows the same cause from the other side: every net
+that it rips up is routed again around a full band (the detour table
+above), so an ECO on this global route cannot repair setup, slew or the
+clock's late leaves, and a rerouted repair makes them worse. What a next
+pass would change, in order: reserve the band's horizontal tracks for
+the nets that cross it (the clock trunk and the bank read data first, as
+routed pre-routes or with a non-default rule kept through global routing),
+judge the detour count above at global route together with the overflow,
+and repair after global routing on nets that are not detoured. None of it
+is tried here.
