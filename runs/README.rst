@@ -147,19 +147,22 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      -
 
    * - route_band, fourth pass
-     - 606cb8e through global routing, cbc8432 from detailed routing
+     - 606cb8e through global routing, cbc8432 for detailed routing,
+       3342a26 for the ECO and GDS
      - tree, global route with repair, detailed route and antenna rounds
-       (the first attempt stopped on DRT-0206); the timing ECO's repair
-       (setup -0.057 ns on 2 endpoints, 33 hold buffers) and then its
-       router call stopped (DRT-0509, DRT-1010); a third ECO was running at
-       this landing
-     - 252 taps added; 1,476 diodes after global routing
-     - -2.990 before global-route repair, -0.108 after (func, ss)
-     - -0.3 after global-route repair
-     - -0.012 after global-route repair
+       (the first attempt stopped on DRT-0206); the timing ECO (after stops
+       on DRT-0509, DRT-1010, DRT-0352 and ORD-2008), GDS and a full
+       sign-off (SIGNOFF FAIL: setup, electrical, clocks)
+     - 252 taps added; 1,476 diodes after global routing; utilization
+       51.6% on the final layout
+     - -2.990 before global-route repair, -0.108 after; -4.757 before the
+       ECO, -6.692 signed off (func, ss)
+     - -634.5 signed off (func, ss)
+     - +0.103 / +0.001 / +0.017 (ss / tt / ff) signed off, both modes
      - 363 (3D, 50 passes); 54 cells of one track in the congestion report
-     - router 0 after pass 23 and after each of two antenna rounds (111
-       nets, 171 diodes)
+     - router 0 after pass 23, after each of two antenna rounds (111 nets,
+       171 diodes) and after the ECO (38 diodes); sign-off routing, DRC and
+       LVS pass
      -
 
    * - route_band, third pass
