@@ -185,7 +185,10 @@ through the same way, with its failing case counted on the placed design.
      - run place_band, in which no north-south cut needs more than 57% of
        its tracks (976 nets at x = 1,000 um), and the global route of run
        route_band, which ends with 49 cells one track over capacity
-       against 71,657 overflow on the spine
+       against 71,657 overflow on the spine; the fourth pass of route_band
+       routes to zero violations and passes the sign-off's routing, DRC
+       and LVS, though long nets still detour out of the band (setup
+       open, run record route_band)
 
 The floorplan change from the spine to the band was reviewed against the
 requirements and the architecture for faults against the budgets and the
