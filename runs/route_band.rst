@@ -764,3 +764,16 @@ routed pre-routes or with a non-default rule kept through global routing),
 judge the detour count above at global route together with the overflow,
 and repair after global routing on nets that are not detoured. None of it
 is tried here.
+
+One cheap change was judged at global route, on the fourth pass's tree
+database in a scratch checkout: ``-critical_nets_percentage 10`` added to
+the global router's arguments, which should give the worst-slack nets
+preference in the congestion passes. The route came out identical (3D
+overflow 363, 3,668,681 um, the same repair counts), so the option had no
+effect here. The guides of that route, measured like the table above
+(guide length against the pins' box), show the same detoured nets, and 9
+of the 10 worst already exist in the tree's database, so most detours come
+from the first global route of the full band and not from the repair's
+incremental routes. The next pass therefore needs more horizontal tracks
+in the band, or fewer nets that cross it, rather than another router
+setting.
