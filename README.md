@@ -124,9 +124,12 @@ Open:
   layout, the worst 6,340 um for 1,176 um, and clock repeater nets up to
   4,354 um for 1,278 um. The repair after global routing buffers nets along
   their detours, and the timing ECO's rerouted nets detour again, so the
-  ECO took setup from -4.757 to -6.692 ns. The fix (tracks of the band kept
-  for the nets that cross it, the clock trunk and the read data first, and
-  the detours judged at global route) has not been tried.
+  ECO took setup from -4.757 to -6.692 ns. Most of the detoured nets are
+  sent out of the band by the first global route, so the band needs more
+  horizontal tracks or fewer nets across it (the clock trunk and the read
+  data first), judged by the detour count at global route. The global
+  router's critical-net option alone left the route unchanged; nothing
+  else has been tried.
 - The SRAM `dout0` load: 6 of 256 pins over 27.6 fF at ff on the final
   layout (R9).
 - Utilization on the final layout is 51.6% against 46 +/- 2% (the repair
