@@ -419,4 +419,9 @@ foreach net [$block getNets] {
 if {[llength $failures]} {
   utl::error FLW 960 "Floorplan check failed with [llength $failures] findings."
 }
-puts "Floorplan check passed."
+# A listed utilization miss leaves the check open, not passed.
+if {[info exists ::utilization_open]} {
+  puts "Floorplan check: no failures, utilization open (listed in signoff/pending)."
+} else {
+  puts "Floorplan check passed."
+}

@@ -107,4 +107,5 @@ if {abs($utilization - $target) > 2.0} {
     utl::error FLW 950 $message
   }
   puts "OPEN: $message Listed in signoff/pending."
+  set ::utilization_open 1
 }
