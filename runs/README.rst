@@ -165,6 +165,19 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
        LVS pass
      -
 
+   * - release_1_0
+     - clean clone, flow inputs of 3342a26, sign-off configuration of
+       d9e7e6e
+     - ``make signoff`` through GDS, sign-off and own checks, 3 h 50 min
+       to the sign-off (SIGNOFF OPEN: slack, clocks, electrical, record)
+     - as route_band, fourth pass, to the last digit
+     - -6.692 signed off (func, ss)
+     - -634.5 signed off (func, ss)
+     - +0.103 / +0.001 / +0.017 (ss / tt / ff) signed off
+     - 363 (3D)
+     - sign-off routing, DRC and LVS pass
+     -
+
    * - route_band, third pass
      - e659052 to the tree, 7b94199 from global routing (release run);
        escapes added back by e61b944's procedure for the sign-off

@@ -141,19 +141,24 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 has not been made. Two release runs (`make signoff` in a clean
-checkout with an empty build folder, run record `route_band`) have been
-started. The first built commit e659052 through the clock tree and, with the
-checkout moved to commit 7b94199, rebuilt from global routing; it stopped in
-the timing ECO stage (`GRT-0029`) and made no GDS. The second, of commit
-606cb8e, repeated the working run's tree and global route figure for figure
-and was ended in its detailed route once the working run had stopped on an
-error (DRT-0206) that it would have met too. `signoff run
-signoff/pelite_bpc.toml --release` was not run. The hand-off views and
-reports (`make handoff`, which also runs `make hold-report` and `make
-port-latency`) are built from a final database and the sign-off's
-parasitics of the same layout; the tables in `doc/` come from the third
-pass's layout and say that it is not signed off.
+Release 1.0 is not signed off, because the layout misses setup, slew and
+capacitance, the `clk_smp` port skew and clock slew, and the `clk_smp`
+insertion and skew targets (the open items above). A release run
+(`make signoff` in a clean clone with an empty build folder, run record
+`release_1_0`) built the flow inputs of commit 3342a26 in 3 hours 50
+minutes to its sign-off and repeated the working run's figures to the last
+digit: `SIGNOFF OPEN pelite_bpc (not signed off): 25 passed; open: slack,
+clocks, electrical, record`. `signoff run signoff/pelite_bpc.toml
+--release` was not run. Earlier release runs, of commits 606cb8e and
+7b94199, stopped in their routing stages on errors since fixed.
+
+The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
+sign-off SPEF of each corner, and stand-alone SDC and a timing model for
+each mode and corner) are built from the final database and the sign-off
+parasitics of the same layout. Those of run `route_band`, fourth pass, fill
+the integration notes, the hold report and the port latency table in
+`doc/`, each marked as not signed off, and `make handoff-check` reads them
+back into OpenSTA with the sign-off's worst slack at ss and ff.
 
 ## Tools
 
