@@ -42,8 +42,8 @@ read the configuration of commit d9e7e6e.
      - 19:57
      - ``SIGNOFF OPEN``, below
    * - own checks
-     - 20:03
-     - below
+     - 20:20
+     - below; ``make`` ended with status 2 after 4 h 12 min 51 s
 
 Every figure above and in the sign-off equals the working run of the same
 commit (run record ``route_band``, fourth pass), to the last digit: the
@@ -78,4 +78,4 @@ sign-off does not pass.
        out and ends such a check as open, not passed; the same database then
        fails the check (FLW-0950)
    * - proofs (``check-proofs``)
-     - PROOFS_RESULT
+     - PASS: M1 in 6 min 0 s and M2 in 10 min 30 s of abc pdr

@@ -68,8 +68,8 @@ commit.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; both survivors shown unable to change an output | mutants check, commit e0fb1a5 |
 | Bench on the synthesized and final netlists | passes | passes (gatesim, 24 items) | route_band, fourth pass |
 | Scan shift through every chain | passes | passed, 8 chains of 834 to 991 flops, 1,247 shift cycles at 40 ns, on the final netlist | route_band, fourth pass |
-| Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in 6 min 13 s | make check-proofs, commit cb3ab32 |
-| Proof that the packer's first-step room test never decides outside a flush (mutant M2) | passes | PASS, abc pdr in 1 h 10 min beside two route runs (15 to 18 minutes on a quiet machine, commit 09c4024) | make check-proofs, commit cb3ab32 |
+| Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in 6 min 0 s | release_1_0 |
+| Proof that the packer's first-step room test never decides outside a flush (mutant M2) | passes | PASS, abc pdr in 10 min 30 s (1 h 10 min beside two route runs at commit cb3ab32) | release_1_0 |
 | Four-state run after reset | no unknown control output | passed | check-fourstate on the RTL, beside route_band's checks |
 
 ## What is closed and what is open
