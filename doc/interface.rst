@@ -221,7 +221,8 @@ sample beats (``s_axis_tuser[2]`` low) take part in framing.
 A beat with both flags set follows the first-flag rule, and its last flag
 then closes the record that it starts as ``short`` at beat 0. A record
 therefore always has exactly ``L`` beats in the buffer. While zeros are
-filled, ``s_axis_tready`` is low, and the fill runs at one beat a cycle.
+filled, ``s_axis_tready`` is low, and the fill runs at one beat a cycle
+whenever the ring has a free row.
 
 The record number is a 16-bit count of records started since
 ``rst_smp_n``, starting at 0 and wrapping. A flush does not clear it.
@@ -292,7 +293,7 @@ also when it is the record's last block.
      - a last flag came before beat ``L - 1``
    * - 1
      - ``cut``
-     - a first flag came before beat ``L - 1`` was reached
+     - a first flag came at a beat ``i > 0``, beat ``L - 1`` included
    * - 2
      - ``unterminated``
      - beat ``L - 1`` had no last flag
@@ -376,9 +377,12 @@ accepts a transfer while the logic behind it is in reset.
 After ``rst_smp_n`` the ports show this:
 
 - A word that ``m_axis`` is offering stays until it is taken.
+- The framer sees the flush request at the second or third ``clk_lnk``
+  edge after ``rst_smp_n`` is asserted. Until then it takes words from the
+  FIFO as usual, so up to three more words can reach the port, and they
+  may open a frame.
 - If a frame is open, an aborted trailer follows. The rest of the FIFO is
-  dropped, so the frames of records that the smp side had not finished
-  never appear.
+  dropped, so the frames still waiting in it never appear.
 - ``s_axis_tready`` rises once the handshake is complete. The settings
   and the record number are back at their reset values, so the next frame
   is record 0.
@@ -388,9 +392,10 @@ After ``rst_lnk_n`` the ports show this:
 - ``m_axis_tvalid`` falls at once. The frame that was being sent is left
   without a trailer, and the receiver must discard it.
 - The smp side drops every record in progress, including those complete
-  in the ring but not yet sent, and ``s_axis_tready`` stays low until it
-  has acknowledged. The record numbers of the dropped records are not
-  used again, so the frames can show a gap.
+  in the ring but not yet sent, and ``s_axis_tready`` stays low until the
+  handshake is complete, which is only after ``rst_lnk_n`` is released.
+  The record numbers of the dropped records are not used again, so the
+  frames can show a gap.
 - The record open at the input is dropped. Its remaining beats count as
   dropped, so the next record's status has ``dropped`` set if any of them
   arrive.
@@ -398,14 +403,16 @@ After ``rst_lnk_n`` the ports show this:
 
 A beat offered in the first cycle after ``rst_smp_n`` ends waits, because
 ``s_axis_tready`` stays low until the handshake is complete, and is taken
-as usual once it rises. The smp side sees the request of ``rst_lnk_n``
-only a few ``clk_smp`` cycles after the reset is asserted. Beats accepted
-before that belong to the records in progress and are dropped with them,
-and ``s_axis_tready`` is low from then until the handshake is complete. One
-or two beats that are still in the input and holding registers when the
-flush starts are handled after it: a configuration beat is decoded, a
-sample beat is dropped (and sets ``dropped``), and a beat with a first flag
-starts a record. The exact split depends on the crossing's timing, so a
+as usual once it rises. In the first cycle after ``rst_lnk_n`` ends,
+``m_axis_tvalid`` is still low, and it stays low until a header follows the
+handshake. The smp side sees the request of ``rst_lnk_n`` at the second or
+third ``clk_smp`` edge after the reset is asserted, and the flush starts at
+the next edge. Beats accepted before that belong to the records in
+progress and are dropped with them, and ``s_axis_tready`` is low from then
+until the handshake is complete. One or two beats that are still in the
+input and holding registers when the flush starts are handled after it: a
+configuration beat is decoded, a sample beat is dropped (and sets
+``dropped``), and a beat with a first flag starts a record. The exact split depends on the crossing's timing, so a
 testbench must accept either outcome for those beats.
 
 When requests meet
@@ -418,7 +425,9 @@ When requests meet
      - Outcome
    * - a write and a read on a bank port in one cycle
      - The write goes first, and the read waits for a cycle without a
-       write. Nothing of this shows at the ports.
+       write. A row is written again only after its last read, so a read
+       never meets a write of its own address. Nothing of this shows at
+       the ports.
    * - a configuration beat during a record
      - The beat is decoded and held. It takes effect at the next first
        beat, and the open record keeps its own settings and header.
@@ -442,14 +451,24 @@ When requests meet
        framer's skid register is dropped. The input stays held until the
        link has taken both.
    * - an smp-side flush against frames in the FIFO
-     - They are dropped.
+     - They are dropped, apart from the words that the framer takes before
+       it sees the request.
    * - a lnk-side flush against records in progress
      - They are dropped, and the open input record with them.
-   * - both resets together
-     - Both handshakes run, in either order. ``rst_lnk_n`` has cleared
-       the pending word and the open frame, so no aborted trailer
-       appears. The first frame afterwards is record 0 with the reset
-       settings.
+   * - both resets, overlapping in either order
+     - Both handshakes run, in either order, and ``s_axis_tready`` stays
+       low until both are complete. ``rst_lnk_n`` clears the pending word
+       and the open frame, so an aborted trailer appears only if
+       ``rst_smp_n`` came first and the link took the trailer before
+       ``rst_lnk_n``. The first frame afterwards is record 0 with the
+       reset settings.
+   * - ``rst_lnk_n`` asserted just as the handshake after ``rst_smp_n``
+       ends
+     - The two flushes can run one after the other, because the request
+       and the acknowledge cross in separate synchronizers.
+       ``s_axis_tready`` can then be high for one cycle between them. A
+       beat taken in that cycle waits in the input register and is handled
+       after the second flush, so the first frame is still record 0.
 
 Example
 -------

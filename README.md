@@ -138,6 +138,14 @@ Open:
 - Global routing ends with 3D overflow 363; detailed routing clears it.
 - runs/signoff.csv still holds the spine layout's figures; it is recorded
   again only from a layout that is signed off.
+- Found by reading the RTL against the interface notes, not seen in any
+  simulation: when `rst_lnk_n` is asserted just as the handshake after
+  `rst_smp_n` ends, `s_axis_tready` can be high for one `clk_smp` cycle
+  between the two flushes, because the flush request and its acknowledge
+  cross in separate synchronizers. The beat taken in that cycle is handled
+  after the second flush, so nothing is lost (interface notes, section on
+  resets), but a rule that holds `s_axis_tready` low through both resets
+  would not hold. The RTL stays at its freeze.
 
 ## Release 1.0
 
