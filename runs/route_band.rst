@@ -775,5 +775,44 @@ effect here. The guides of that route, measured like the table above
 of the 10 worst already exist in the tree's database, so most detours come
 from the first global route of the full band and not from the repair's
 incremental routes. The next pass therefore needs more horizontal tracks
-in the band, or fewer nets that cross it, rather than another router
-setting.
+in the band, or fewer nets that cross it.
+
+The band's upper layers hold some of those tracks already: the global
+router takes 5% of the met3 and met4 tracks away (layer adjustment 0.05,
+``flow/global_route.tcl``), while the detailed router sees them all. A
+second scratch run at global route, on the same tree database, set that
+adjustment to 0 and changed nothing else:
+
+.. list-table:: Global route with the met3 and met4 adjustment at 0.05 and at 0 (fourth pass's tree)
+   :header-rows: 1
+
+   * - Figure
+     - 0.05 (fourth pass)
+     - 0
+   * - met3 / met4 capacity in the report
+     - 210,483 / 130,034
+     - 235,238 / 153,790
+   * - 3D overflow (met2, met3, met4)
+     - 363 (47, 268, 47)
+     - 99 (42, 44, 12)
+   * - Wire length
+     - 3,668,681 um
+     - 3,559,068 um
+   * - Setup endpoints before repair (func, ss)
+     - 617
+     - 229
+   * - Stage report after repair and diodes (func, ss)
+     - WNS -2.29 ns, TNS -71.58 ns
+     - WNS -1.33 ns, TNS -11.60 ns
+   * - Nets whose guides run over 1 mm / 2 mm beyond their box
+     - 135 / 26
+     - 119 / 8
+   * - Diodes after global routing
+     - 1,476
+     - 1,657
+
+This is the first change for the next pass: it frees about a tenth of
+the band's met3 capacity for the nets that the first route sent out, and
+takes the worst detours from 26 to 8. It has not been through detailed
+routing, where the lost reserve may cost router passes on met3 and met4,
+so the flow keeps 0.05 until a full pass has run with 0.

@@ -128,8 +128,12 @@ Open:
   sent out of the band by the first global route, so the band needs more
   horizontal tracks or fewer nets across it (the clock trunk and the read
   data first), judged by the detour count at global route. The global
-  router's critical-net option alone left the route unchanged; nothing
-  else has been tried.
+  router's critical-net option alone left the route unchanged. A scratch
+  global route that gives the router all met3 and met4 tracks (layer
+  adjustment 0 instead of 0.05) took overflow from 363 to 99, the stage's
+  setup from -2.29 to -1.33 ns (TNS -71.6 to -11.6 ns) and the nets
+  detoured by over 2 mm from 26 to 8; it has not been through detailed
+  routing, so the flow keeps 0.05 (run record `route_band`).
 - The SRAM `dout0` load: 6 of 256 pins over 27.6 fF at ff on the final
   layout (R9).
 - Utilization on the final layout is 51.6% against 46 +/- 2% (the repair
