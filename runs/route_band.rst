@@ -1027,3 +1027,83 @@ violations and took about 2 h 40 min to reach 0 (4 threads); its first
 antenna round then found 24 nets, and the next reroute, at 114
 violations after 3 h 40 min in all, was stopped at this landing. Its
 timing and limits were never read, and the step is not in the flow.
+
+Sixth pass, first try: the hotspot's met3 and met4 kept free
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell density of the stalled region is the same in both passes: on
+the two global routes, 25 x 25 um windows in x 1,000 to 1,300 um and y 500
+to 700 um hold cells at 47% to 85% of the area, and no window differs by
+more than 9 points between them. The guides differ. Summed over that
+region (in routing cells of 6.9 x 6.9 um), the fifth pass's guides cover
+12,046 on met3 and 4,944 on met4 against 11,026 and 4,327 on the fourth
+pass, and 27,184 on met1 and 17,434 on met2 against 28,014 and 18,616.
+The detailed route's report after pass 10 puts 930 of its 978
+violations (835 of them on met1) in x 1,000 to 1,300 um and y 400 to 800
+um, and the report after pass 25 all 102.
+
+One global route was judged on the fifth pass's tree database, with the
+met3 and met4 capacity of x 1,000 to 1,300 um, y 450 to 800 um cut by 10%
+(``set_global_routing_region_adjustment``) and nothing else changed:
+
+.. list-table:: Global route with the hotspot's met3 and met4 cut by 10%
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass
+     - Region cut by 10%
+   * - met3 capacity in the report
+     - 235,238
+     - 230,468
+   * - 3D overflow (met1, met2, met3, met4)
+     - 99 (1, 42, 44, 12)
+     - 336 (24, 74, 223, 15)
+   * - met1 / met2 demand
+     - 136,312 / 116,137
+     - 150,746 / 127,869
+   * - Wire
+     - 3,559,068 um
+     - 3,770,801 um
+
+The overflow moved to the region's edges (x 700 to 1,100 um, y 400 to
+800 um, 17 entries in the 100 um square at 900, 400 um alone) and the
+router put 10% more wire on met1 and met2. The region's nets need its
+upper tracks, so the run was stopped before its repair and the change
+was not kept. The demand has to go down, which is a placement change.
+
+Sixth pass, second try: routability-driven placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GPL_ROUTABILITY_DRIVEN = 1`` was set on the committed flow otherwise
+unchanged, in a scratch checkout, and run through placement, the tree and
+global routing (8 threads). The placer's congestion estimate found 30% of
+its tiles over capacity in its first round (weighted congestion 1.415),
+ran five rounds, reported that it could not reach its target, and went back
+to its least congested round, whose cells it had inflated by 75% in all.
+Cells left the hotspot (25 um windows of x 1,000 to 1,300 um, y 500 to
+700 um at 43% on average against 61% on the fourth pass's tree) for the
+band's two ends, where some windows came out full.
+
+.. list-table:: Routability-driven placement against the fourth pass's
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass
+     - Routability-driven
+   * - Placer's final wire estimate (HPWL, database units)
+     - 1,953,120,448
+     - 2,197,959,252 (+12.5%)
+   * - Worst setup after the tree's repair (flow estimate, ss)
+     - +0.11 ns
+     - -0.39 ns
+   * - Global route 3D overflow (met1, met2, met3, met4)
+     - 99 at met3 and met4 0 (1, 42, 44, 12)
+     - 899 (207, 426, 225, 41)
+   * - Global route wire
+     - 3,559,068 um
+     - 3,996,721 um
+
+422 of the 557 entries of its congestion report lie in x 0 to 300 um and y
+200 to 500 um, the band's west end by the ingest ports, where the
+inflated cells went. The run was stopped before the repair after global
+routing, and the setting stays 0.
