@@ -58,7 +58,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/die_area.tcl flow/pdn.tcl \
 	flow/tapcell.tcl flow/scan_replace.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_blockage.tcl flow/global_place_post.tcl
 CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_cts.tcl \
 	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl

@@ -61,7 +61,8 @@ export PLACE_DENSITY_LB_ADDON = 0.05
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_blockage.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 # The tie cells of the SRAMs' unused port sit by pins that face back
 # clearances, up to 400 um from the nearest row, and a repeater that the
