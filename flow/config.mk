@@ -60,6 +60,11 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY_LB_ADDON = 0.05
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
+# Routability-driven placement could not reach its target on the spine
+# or on the band: on the band it inflated the cells by 75%, moved them out
+# of the routing hotspot to the band's ends and overflowed 899 there
+# (runs/route_band.rst, sixth pass). The hotspot gets a partial blockage
+# instead (place_blockage.tcl).
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_blockage.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl

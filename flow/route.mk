@@ -5,7 +5,12 @@
 # still overflowed by one after 30 congestion passes. The detailed router
 # sees every track there, so global routing ends with what is left, and the
 # overflow is read from the congestion report (runs/route_band.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Passes 11 to 50 cut the overflow on the sixth pass's tree from 212 to 164,
+# nearly all of it at those edges, and added 119 mm of wire and 28 nets
+# routed more than 2 mm beyond their pins' box (net17144: 4,540 um of guide
+# for a box of 8 um), which later fail slew and defeat the ECO; so global
+# routing stops after 10 (runs/route_band.rst, congestion passes).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Antenna repair
 # After global routing, with jumpers as well, it found 611 nets over the
