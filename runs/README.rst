@@ -165,6 +165,46 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
        LVS pass
      -
 
+   * - route_band, seventh pass
+     - 40f5da5 (hotspot blockage at 80%, 10 congestion passes)
+     - global route with repair and diodes; detailed route running at
+       this landing
+     - 2,098 diodes after global routing; 65 repair buffers, 34 hold
+       buffers
+     - -0.01 at global route after repair (flow estimate)
+     - -0.01 at global route
+     - 0 hold endpoints at global route
+     - 212 (3D, 10 passes), 3 outside the south banks' edges
+     -
+     -
+
+   * - route_band, sixth pass
+     - 7404d81 (hotspot blockage at 50%, 50 congestion passes)
+     - placement, tree, global route, detailed route and three antenna
+       rounds; the ECO running at this landing
+     - 2,501 diodes after global routing, 298 after detailed routing
+     - +0.13 after the tree; -1.08 at global route (flow estimates)
+     - -26.83 at global route
+     - 0 hold endpoints at global route
+     - 200 (3D, 50 passes), all on the south banks' edges
+     - router 0 after pass 27 and after each antenna round
+     -
+
+   * - route_band, hotspot tries
+     - working copies after c131a1f, not kept
+     - global route only: the hotspot's met3 and met4 cut by 10%
+       (stopped before its repair); routability-driven placement through
+       global route (stopped before its repair); the 80% blockage with 50
+       passes through global route (detailed route stopped after pass 0)
+     -
+     - -0.39 after the tree (routability-driven); -0.28 at global route
+       (80%, 50 passes)
+     - -3.01 at global route (80%, 50 passes)
+     -
+     - 336 (region cut), 899 (routability-driven), 164 (80%, 50 passes)
+     -
+     -
+
    * - route_band, fifth pass
      - c131a1f (met3 and met4 adjustment 0) from the fourth pass's tree
      - global route with repair (a first try with a 30% antenna margin

@@ -32,10 +32,14 @@ which sends long nets and part of the clock tree out of the full band
 through the channels, up to 4.6 mm of wire for a 1 mm box. The sizing ECO
 took setup at ss from -4.757 to -0.526 ns on that database, where the
 earlier buffering ECO had made it -6.692 ns (run record `route_band`).
-`make` at the current commit builds the fifth pass instead (global route
-with all met3 and met4 tracks, then the sizing ECO), whose detailed route
-was stopped at 64 violations after 26 passes, all in one region of the
-band's south half, so no layout of the current commit exists yet.
+`make` at the current commit builds the seventh pass instead: a partial
+placement blockage over the band's routing hotspot (80%) and global
+routing stopped after 10 congestion passes, whose global route ends at
+-0.01 ns setup at ss (flow estimate) with 2 nets detoured by over 2 mm;
+its detailed route was running at this landing, so no layout of the
+current commit exists yet. The sixth pass (commit 7404d81, the blockage at
+50% and 50 passes) routed to zero violations through three antenna rounds
+where the fifth pass had stalled; its ECO was running at this landing.
 `signoff/pending` lists every open sign-off item with its figure and cause. Figures name their run; the run table
 (`runs/README.rst`) gives each run's commit.
 
@@ -139,8 +143,14 @@ Open:
   global route's overflow from 363 to 99, its setup from -2.29 to -1.33 ns
   and the nets detoured by over 2 mm from 26 to 8, but the detailed route
   of that fifth pass did not converge in 4 h 30 min (64 met1 and met2
-  violations left in x 1,000 to 1,300 um, y 400 to 700 um), so it has no
-  routed layout yet (run record `route_band`, fifth pass).
+  violations left in x 1,000 to 1,300 um, y 400 to 700 um). A partial
+  placement blockage over that region (sixth pass, commit 7404d81) let the
+  detailed route reach zero violations after 27 passes and three antenna
+  rounds; global routing stopped after 10 congestion passes instead of 50
+  (seventh pass, commit 40f5da5) ended at -0.01 ns, with 3 nets detoured
+  by over 2 mm before the repairs instead of 31 (2 and 12 after them).
+  Neither has a signed-off layout yet (run record `route_band`, sixth and
+  seventh pass).
   Three passes on this floorplan have missed setup at ss and the `clk_smp`
   targets, so those items stand in `signoff/pending` with their best
   figures.
@@ -149,8 +159,10 @@ Open:
 - Utilization on the best layout is 51.4% against 46 +/- 2% (the repair
   buffers and diodes added after placement; 44.3% without the buffers
   added in placement).
-- Global routing ends with 3D overflow 363 on the fourth pass and 99 on
-  the fifth; detailed routing clears it.
+- Global routing ends with 3D overflow 363 on the fourth pass, 99 on the
+  fifth, 200 on the sixth and 212 on the seventh (10 congestion passes),
+  nearly all of it in the cells along the south banks' data edges;
+  detailed routing clears it.
 - runs/signoff.csv still holds the spine layout's figures; it is recorded
   again only from a layout that is signed off.
 - Found by reading the RTL against the interface notes, not seen in any
