@@ -179,16 +179,23 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      -
 
    * - route_band, sixth pass
-     - 7404d81 (hotspot blockage at 50%, 50 congestion passes)
+     - 7404d81 (hotspot blockage at 50%, 50 congestion passes); ECO of
+       1129bb3; scratch checkout
      - placement, tree, global route, detailed route and three antenna
-       rounds; the ECO running at this landing
-     - 2,501 diodes after global routing, 298 after detailed routing
-     - +0.13 after the tree; -1.08 at global route (flow estimates)
-     - -26.83 at global route
-     - 0 hold endpoints at global route
+       rounds, the sizing ECO, GDS and a full sign-off (SIGNOFF OPEN:
+       slack, clocks, electrical, record)
+     - 48,759 placed; 2,501 diodes after global routing, 298 after
+       detailed routing; utilization 51.1%
+     - +0.13 after the tree, -1.08 at global route (flow estimates);
+       -1.12 before the ECO, -0.236 signed off (func, ss); +2.047 at tt,
+       +2.991 at ff
+     - -1.176 signed off (func, ss)
+     - +0.246 / +0.061 / +0.027 func; +0.176 / +0.034 / -0.006 shift (ss /
+       tt / ff) signed off
      - 200 (3D, 50 passes), all on the south banks' edges
-     - router 0 after pass 27 and after each antenna round
-     -
+     - router 0 after pass 27, after each antenna round and after the
+       ECO's reroute; sign-off routing, DRC and LVS pass
+     - 438,130 (sign-off cell area)
 
    * - route_band, hotspot tries
      - working copies after c131a1f, not kept
