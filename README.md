@@ -161,8 +161,10 @@ Open:
   figures.
 - Hold in shift mode at ff: -0.006 ns on one path, `scan_in[0]` to the
   scan input of `u_ingest.input_data[59]`, on the sixth pass with the
-  sizing ECO. The ECO repairs hold in func mode only, so a path that
-  starts at a scan port is not seen there.
+  sizing ECO. The ECO repairs hold to a 0.03 ns margin on the flow's
+  constraints, which time both modes at once with the mode straps free;
+  after its reroute the sign-off's shift-mode view at ff, with the straps
+  set, reads that path 6 ps short.
 - The SRAM `dout0` load (R9): 10 of 256 pins over 27.6 fF at ff on the
   fourth pass with the sizing ECO (scratch script); on the sixth pass the
   sign-off's capacitance check lists two (bank4 `dout0[16]` at 106.5 fF).
