@@ -32,9 +32,9 @@ crossings and every functional check. It misses setup at ss (-0.236 ns on
 and the clock slew on 22 pins (271.9 ps at tt); the own scripts miss the
 `clk_smp` insertion and skew targets at ss and tt (4.509 ns, skew 1.353 ns
 at ss) and utilization (51.1%). The cause is still the global route's
-detours of long nets and clock nets. The hand-off views and the figures in
-`doc/` are from the previous best layout (fourth pass with the sizing
-ECO), and have not been rebuilt from the sixth pass.
+detours of long nets and clock nets. The hand-off views (`make handoff`
+on that layout at commit b4accff) and the figures in `doc/` come from it;
+`make handoff-check` reads them back with the sign-off's worst slack.
 `make` at the current commit builds the seventh pass instead: the hotspot
 blockage at 80% and global routing stopped after 10 congestion passes,
 whose global route ends at -0.01 ns setup at ss (flow estimate) with 3
@@ -125,11 +125,11 @@ Closed:
   overwritten before any output sees it (design review M2).
 - The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
-  port-latency`, `make handoff-check`), run on the fourth pass with the
-  sizing ECO at commit 39a9769, the best layout until the sixth pass. Its
-  figures fill the integration notes, the hold report and the port latency
-  table in `doc/`, marked as not signed off; they have not been rebuilt
-  from the sixth pass.
+  port-latency`, `make handoff-check`), run on the best layout (route_band,
+  sixth pass with the sizing ECO, at commit b4accff). Its figures fill the
+  integration notes, the hold report and the port latency table in `doc/`,
+  marked as not signed off; the integration notes' table of lockup latches
+  is still from the fourth pass.
 
 Open:
 
@@ -204,8 +204,8 @@ run has been made of the sizing ECO or of the fifth to seventh passes.
 The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
 sign-off SPEF of each corner, and stand-alone SDC and a timing model for
 each mode and corner) are built from the final database and the sign-off
-parasitics of the same layout. Those of run `route_band`, fourth pass with
-the sizing ECO, the best layout until the sixth pass (`make handoff FINAL_ODB=... PARASITICS=...` on that
+parasitics of the same layout. Those of run `route_band`, sixth pass with
+the sizing ECO (`make handoff FINAL_ODB=... PARASITICS=...` on that
 layout's database and sign-off extraction), fill
 the integration notes, the hold report and the port latency table in
 `doc/`, each marked as not signed off, and `make handoff-check` reads them
