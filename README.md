@@ -39,7 +39,8 @@ on that layout at commit b4accff) and the figures in `doc/` come from it;
 blockage at 80% and global routing stopped after 10 congestion passes,
 whose global route ends at -0.01 ns setup at ss (flow estimate) with 3
 nets detoured by over 2 mm before the repairs instead of 31; its detailed
-route was running at this landing, so no layout of the current commit
+route reached zero violations after 28 passes and was in its antenna
+rounds at this landing, so no signed-off layout of the current commit
 exists yet.
 `signoff/pending` lists every open sign-off item with its figure and cause. Figures name their run; the run table
 (`runs/README.rst`) gives each run's commit.
@@ -154,8 +155,9 @@ Open:
   `clk_smp` port skew under its limit. Global routing stopped after 10
   congestion passes instead of 50 (seventh pass, commit 40f5da5) ended at
   -0.01 ns, with 3 nets detoured by over 2 mm before the repairs instead
-  of 31 (2 and 12 after them); its detailed route was running at this
-  landing (run record `route_band`, sixth and seventh pass).
+  of 31 (2 and 12 after them); its detailed route reached zero violations
+  after 28 passes, and its ECO and sign-off have not been run (run record
+  `route_band`, sixth and seventh pass).
   Every pass on this floorplan has missed setup at ss and the `clk_smp`
   targets, so those items stand in `signoff/pending` with their best
   figures.
