@@ -168,15 +168,16 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
    * - route_band, seventh pass
      - 40f5da5 (hotspot blockage at 80%, 10 congestion passes)
      - global route with repair and diodes; detailed route at 0 after
-       pass 28, antenna rounds running at this landing
+       pass 28 and three antenna rounds, 1 net left over the antenna
+       ratio; ECO not run
      - 2,098 diodes after global routing; 65 repair buffers, 34 hold
        buffers
      - -0.01 at global route after repair (flow estimate)
      - -0.01 at global route
      - 0 hold endpoints at global route
      - 212 (3D, 10 passes), 3 outside the south banks' edges
-     - router 0 after pass 28 and after two antenna rounds (125 nets, 179
-       diodes)
+     - router 0 after pass 28 and after three antenna rounds (126 nets,
+       180 diodes)
      -
 
    * - route_band, sixth pass

@@ -39,9 +39,10 @@ on that layout at commit b4accff) and the figures in `doc/` come from it;
 blockage at 80% and global routing stopped after 10 congestion passes,
 whose global route ends at -0.01 ns setup at ss (flow estimate) with 3
 nets detoured by over 2 mm before the repairs instead of 31; its detailed
-route reached zero violations after 28 passes and was in its antenna
-rounds at this landing, so no signed-off layout of the current commit
-exists yet.
+route reached zero violations after 28 passes and three antenna rounds
+(one net left over the antenna ratio for the ECO's rounds), and its ECO
+and sign-off have not been run, so no signed-off layout of the current
+commit exists yet.
 `signoff/pending` lists every open sign-off item with its figure and cause. Figures name their run; the run table
 (`runs/README.rst`) gives each run's commit.
 
