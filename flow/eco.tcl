@@ -41,10 +41,27 @@ foreach inst [$block getInsts] {
 # -4.76 to -6.69 ns. With sizing alone the same routed database went to
 # -0.53 ns, and 381 nets were rerouted instead of 1,582 (runs/route_band.rst,
 # ECO by sizing).
+#
+# Ahead of that, two clock edits that change few wires: far registers of the
+# tap leaves move to a nearer leaf, and the SRAM branches whose read paths
+# miss setup lose delay stages. New clock stages and slew repair by
+# repair_design were tried on the seventh pass and left out: the
+# incremental global route took their new nets around the band, and the
+# closing extraction read -0.77 and -6.41 ns of setup (runs/route_band.rst,
+# ECO variants on the seventh pass's routed database).
+#
+# The setup margin is 0.2 ns, since the reroute of the resized cells' nets
+# took 0.10 ns (seventh pass) and 0.25 ns (sixth pass) off the estimate,
+# and the hold margin 0.05 ns, since a 0.03 ns margin left one scan-input
+# path 6 ps short in the shift-mode view at ff (sixth pass).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 \
+source $::env(FLOW_DIR)/clock_sinks.tcl
+clock_sinks::run 400
+source $::env(FLOW_DIR)/sram_skew.tcl
+sram_skew::run 0.1 0.2
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization: the others are locked
 # around it, so that their nets keep their wires.
