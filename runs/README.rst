@@ -165,11 +165,44 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
        LVS pass
      -
 
+   * - route_band, seventh pass, clock-edit ECO
+     - 40f5da5 through detailed routing; ECO of 514ba87; scratch checkout
+     - the clock-edit ECO (6 registers moved to a nearer tap leaf, 5 SRAM
+       delay stages removed, sizing, 31 hold buffers), GDS and a full
+       sign-off (SIGNOFF OPEN: slack, clocks, electrical, record)
+     - utilization 50.4%; hold buffers 0.59%
+     - -0.080 signed off (func, ss; 1 endpoint); +2.256 at tt, +3.142 at ff
+     - -0.080 signed off (func, ss)
+     - +0.207 / +0.051 / +0.002 func, +0.207 / +0.040 / +0.002 shift (ss /
+       tt / ff) signed off
+     - as the seventh pass
+     - router 0 after pass 11 and one antenna round; sign-off routing, DRC
+       and LVS pass
+     - 432,119 (sign-off cell area)
+
+   * - route_band, seventh pass, ECO variants
+     - 40f5da5 through detailed routing; scratch ECO scripts, not kept
+     - the committed sizing ECO (signed off: -0.081 ns on 7 endpoints,
+       hold met, SIGNOFF OPEN); slew repair by repair_design (reroute
+       stopped at 243 shorts over two banks after 64 passes); the same
+       with clock stages (stopped at 614); clock stages and sizing (-0.77
+       ns setup, -2.28 ns hold at its closing extraction); clock stages,
+       slew repair on the nets over a limit and sizing (-6.41 / -3.80 ns);
+       the clock-edit ECO with its diodes destroyed and a leaf delay stage
+       (stopped by a segmentation fault in its antenna repair)
+     -
+     - -0.081 signed off (sizing ECO)
+     - -0.170 signed off (sizing ECO)
+     - met in both modes at every corner (sizing ECO)
+     -
+     - router 0 on every variant that reached its antenna rounds
+     - 432,081 (sizing ECO, sign-off cell area)
+
    * - route_band, seventh pass
      - 40f5da5 (hotspot blockage at 80%, 10 congestion passes)
      - global route with repair and diodes; detailed route at 0 after
        pass 28 and three antenna rounds, 1 net left over the antenna
-       ratio; ECO not run
+       ratio, repaired by the ECO's antenna round
      - 2,098 diodes after global routing; 65 repair buffers, 34 hold
        buffers
      - -0.01 at global route after repair (flow estimate)
