@@ -38,9 +38,10 @@ and utilization (50.4%). The cause is still the global route's detours of
 long nets and clock nets: slew repair and new clock stages on the routed
 layout were tried, and the incremental global route took their new nets
 around the band (run record `route_band`, ECO variants on the seventh
-pass). The hand-off views (`make handoff` at commit 514ba87) and the
-hold report and port latency table in `doc/` come from this layout; the
-integration notes still give the sixth pass's figures.
+pass). The hand-off views (`make handoff` at commit 514ba87), the
+integration notes, the hold report and the port latency table in `doc/`
+come from this layout; `make handoff-check` reads the views back with the
+sign-off's worst slack.
 `signoff/pending` lists every open sign-off item with its figure and cause. Figures name their run; the run table
 (`runs/README.rst`) gives each run's commit.
 
@@ -132,9 +133,8 @@ Closed:
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
   port-latency`, `make handoff-check`), run on the best layout (route_band,
   seventh pass with the clock-edit ECO, at commit 514ba87). Its figures
-  fill the hold report and the port latency table in `doc/`, marked as not
-  signed off; the integration notes give the sixth pass's figures (its
-  table of lockup latches the fourth pass's).
+  fill the integration notes, the hold report and the port latency table
+  in `doc/`, marked as not signed off.
 
 Open:
 
