@@ -188,7 +188,9 @@ through the same way, with its failing case counted on the placed design.
        against 71,657 overflow on the spine; the fourth pass of route_band
        routes to zero violations and passes the sign-off's routing, DRC
        and LVS, though long nets still detour out of the band (setup
-       -0.526 ns at ss after the sizing ECO, open; run record route_band)
+       -0.526 ns at ss after the sizing ECO on the fourth pass, -0.080 ns
+       after the clock-edit ECO on the seventh, open; run record
+       route_band)
 
 The floorplan change from the spine to the band was reviewed against the
 requirements and the architecture for faults against the budgets and the

@@ -208,13 +208,14 @@ digit: `SIGNOFF OPEN pelite_bpc (not signed off): 25 passed; open: slack,
 clocks, electrical, record`. `signoff run signoff/pelite_bpc.toml
 --release` was not run. Earlier release runs, of commits 606cb8e and
 7b94199, stopped in their routing stages on errors since fixed. No release
-run has been made of the sizing ECO or of the fifth to seventh passes.
+run has been made of the sizing ECO, of the fifth to seventh passes or of
+the clock-edit ECO.
 
 The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
 sign-off SPEF of each corner, and stand-alone SDC and a timing model for
 each mode and corner) are built from the final database and the sign-off
-parasitics of the same layout. Those of run `route_band`, sixth pass with
-the sizing ECO (`make handoff FINAL_ODB=... PARASITICS=...` on that
+parasitics of the same layout. Those of run `route_band`, seventh pass
+with the clock-edit ECO (`make handoff` at commit 514ba87 on that
 layout's database and sign-off extraction), fill
 the integration notes, the hold report and the port latency table in
 `doc/`, each marked as not signed off, and `make handoff-check` reads them
