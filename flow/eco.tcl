@@ -42,9 +42,10 @@ foreach inst [$block getInsts] {
 # -0.53 ns, and 381 nets were rerouted instead of 1,582 (runs/route_band.rst,
 # ECO by sizing).
 #
-# Ahead of that, two clock edits that change few wires: far registers of the
-# tap leaves move to a nearer leaf, and the SRAM branches whose read paths
-# miss setup lose delay stages. New clock stages and slew repair by
+# Around that, three clock edits that change few wires: far registers of the
+# tap leaves move to a nearer leaf, the SRAM branches whose read paths miss
+# setup lose delay stages, and after sizing a register still within 0.1 ns
+# of missing setup gets a delay stage behind its leaf. New clock stages and slew repair by
 # repair_design were tried on the seventh pass and left out: the
 # incremental global route took their new nets around the band, and the
 # closing extraction read -0.77 and -6.41 ns of setup (runs/route_band.rst,
@@ -61,6 +62,8 @@ source $::env(FLOW_DIR)/sram_skew.tcl
 sram_skew::run 0.1 0.2
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+source $::env(FLOW_DIR)/leaf_skew.tcl
+leaf_skew::run 0.1 0.1 0.0 0.3 0.12
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization: the others are locked
