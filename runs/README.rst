@@ -166,19 +166,20 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      -
 
    * - route_band, seventh pass, clock-edit ECO
-     - 40f5da5 through detailed routing; ECO of 514ba87; scratch checkout
-     - the clock-edit ECO (6 registers moved to a nearer tap leaf, 5 SRAM
-       delay stages removed, sizing, 31 hold buffers), GDS and a full
-       sign-off (SIGNOFF OPEN: slack, clocks, electrical, record)
-     - utilization 50.4%; hold buffers 0.59%
-     - -0.080 signed off (func, ss; 1 endpoint); +2.256 at tt, +3.142 at ff
-     - -0.080 signed off (func, ss)
-     - +0.207 / +0.051 / +0.002 func, +0.207 / +0.040 / +0.002 shift (ss /
+     - 40f5da5 through detailed routing; ECO of 475ef48; scratch checkout
+     - the clock-edit ECO (6 registers moved to a nearer tap leaf with 13
+       diodes, 5 SRAM delay stages removed, sizing, 1 leaf delay stage, 31
+       hold buffers), GDS and a full sign-off (slack and clocks met; open:
+       electrical, record)
+     - utilization 50.4%
+     - +0.054 signed off (func, ss); +2.220 at tt, +3.130 at ff
+     - 0 signed off
+     - +0.212 / +0.051 / +0.002 func, +0.212 / +0.041 / +0.002 shift (ss /
        tt / ff) signed off
      - as the seventh pass
-     - router 0 after pass 11 and one antenna round; sign-off routing, DRC
+     - router 0 after pass 9 and one antenna round; sign-off routing, DRC
        and LVS pass
-     - 432,119 (sign-off cell area)
+     - 432,147 (sign-off cell area)
 
    * - route_band, seventh pass, ECO variants
      - 40f5da5 through detailed routing; scratch ECO scripts, not kept
@@ -188,6 +189,8 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
        with clock stages (stopped at 614); clock stages and sizing (-0.77
        ns setup, -2.28 ns hold at its closing extraction); clock stages,
        slew repair on the nets over a limit and sizing (-6.41 / -3.80 ns);
+       the first try of the clock-edit ECO, commit 514ba87 (signed off:
+       -0.080 ns on 1 endpoint, hold met, clock slew 315.1 ps on 5 pins);
        the clock-edit ECO with its diodes destroyed and a leaf delay stage
        (stopped by a segmentation fault in its antenna repair)
      -

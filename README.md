@@ -22,23 +22,24 @@ outlines, drawn by `make picture`.
 the seventh pass of run `route_band` with the clock-edit ECO: the flow of
 commit 40f5da5 (a partial placement blockage at 80% over the band's
 routing hotspot, global routing stopped after 10 congestion passes)
-through detailed routing, the ECO of commit 514ba87 (six registers moved
-off far tap leaves, one delay stage taken out of five SRAM clock branches,
-sizing and hold buffers), fill, GDS and a full `signoff run` (`SIGNOFF
-OPEN`: 25 passed; open: slack, clocks, electrical, record). `make` at
-commit 514ba87 and later builds this layout. It passes routing, antennas,
-DRC, LVS and parasitics, setup at tt and ff, hold in both modes at every
-corner, the port skew at every corner, the crossings and every functional
-check. It misses setup at ss by 0.080 ns on one endpoint (a path of 28
-gates into `u_coder.u_sign_magnitude.exponent[3]`), slew and capacitance
-on long nets (1,032 slew pins at ss), and the clock slew on the 5 clock
-pins of one leaf (315.1 ps at tt); the own scripts miss the `clk_smp`
-insertion and skew targets at ss and tt (4.445 ns, skew 1.465 ns at ss)
-and utilization (50.4%). The cause is still the global route's detours of
-long nets and clock nets: slew repair and new clock stages on the routed
-layout were tried, and the incremental global route took their new nets
-around the band (run record `route_band`, ECO variants on the seventh
-pass). The hand-off views (`make handoff` at commit 514ba87), the
+through detailed routing, the ECO of commit 475ef48 (six registers moved
+off far tap leaves with their leaves' diodes, one delay stage taken out of
+five SRAM clock branches, sizing, one delay stage behind the leaf of the
+last register short of setup, hold buffers), fill, GDS and a full `signoff
+run`. `make` at commit 475ef48 and later builds this layout. It passes
+routing, antennas, DRC, LVS and parasitics, setup and hold in both modes
+at ss, tt and ff (+0.054 ns of setup at ss), the clock slew at the
+registers (138.7 ps at tt), the port skew at every corner, the crossings
+and every functional check. The sign-off's open items are slew and
+capacitance on long nets (1,025 slew and 31 capacitance pins at ss) and
+the record of its figures; the own scripts miss the `clk_smp` insertion
+and skew targets at ss and tt (4.232 ns, skew 1.252 ns at ss) and
+utilization (50.5%). The slow edges
+come from the global route's detours of long nets and from the tree
+stage's long first-level nets in the gated branches: slew repair and new
+clock stages on the routed layout were tried, and the incremental global
+route took their new nets around the band (run record `route_band`, ECO
+variants on the seventh pass). The hand-off views (`make handoff`), the
 integration notes, the hold report and the port latency table in `doc/`
 come from this layout; `make handoff-check` reads the views back with the
 sign-off's worst slack.
@@ -50,26 +51,26 @@ sign-off's worst slack.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | die area <= 3.50 mm2, width/height 1.98 to 2.02 | 2639.94 x 1319.20 um, 3.483 mm2, 2.001:1 | place_band |
-| Utilization outside macros and halos | 46% | 50.4% on the final layout (44.0% without the buffers added in placement); missed | route_band, seventh pass, clock-edit ECO |
+| Utilization outside macros and halos | 46% | 50.5% on the final layout (44.0% without the buffers added in placement); missed | route_band, seventh pass, clock-edit ECO |
 | Nets across any north-south cut | under about 70% of the band's tracks | 57% at most (976 nets at x = 1,000 um) | place_band |
 | Global route | no overflow | 3D overflow 363 after 50 passes, route_band, fourth pass; 99 with all met3 and met4 tracks, fifth pass; 200 with the hotspot blockage, sixth pass; 212 after 10 passes, seventh pass; nearly all on the south banks' data edges; missed, the detailed route is the test | route_band, fourth to seventh pass |
-| Detailed route | no violations | 0 after pass 28 and after each of three antenna rounds (1 net left over the antenna ratio), 0 after the ECO's reroute (pass 11) and its antenna round (6 nets) | route_band, seventh pass, clock-edit ECO |
-| Antennas | no violation | 0 nets over the ratio (2,098 diodes after global routing, three rounds after detailed routing, one round of 6 nets in the ECO); sign-off antenna check passes | route_band, seventh pass, clock-edit ECO |
+| Detailed route | no violations | 0 after pass 28 and after each of three antenna rounds (1 net left over the antenna ratio), 0 after the ECO's reroute (pass 9) and its antenna round (7 nets) | route_band, seventh pass, clock-edit ECO |
+| Antennas | no violation | 0 nets over the ratio (2,098 diodes after global routing, three rounds after detailed routing, one round of 7 nets in the ECO); sign-off antenna check passes | route_band, seventh pass, clock-edit ECO |
 | Sign-off routing, LVS, DRC, parasitics | clean | pass: 0 opens, 0 shorts, 0 router violations, KLayout DRC clean | route_band, seventh pass, clock-edit ECO |
-| Setup, func, ss | slack >= 0 | -0.080 ns, 1 endpoint (28 gates into exponent[3]); +2.256 ns at tt, +3.142 ns at ff; -0.081 ns on 7 endpoints with the sizing ECO alone, -0.236 ns on the sixth pass | route_band, seventh pass, clock-edit ECO |
-| Hold, both modes, ss / tt / ff | slack >= 0 | func +0.207 / +0.051 / +0.002 ns; shift +0.207 / +0.040 / +0.002 ns | route_band, seventh pass, clock-edit ECO |
-| Slew, capacitance | clean | 1,032 slew and 31 capacitance pins over at ss (worst 2.539 ns at a diode on a long net, and 439.9 fF); 58 and 13 at tt, 36 and 7 at ff | route_band, seventh pass, clock-edit ECO |
+| Setup, func, ss | slack >= 0 | +0.054 ns, met; +2.220 ns at tt, +3.130 ns at ff; -0.080 ns (1 endpoint) on the first try of the clock-edit ECO, -0.081 ns (7 endpoints) with the sizing ECO alone, -0.236 ns on the sixth pass | route_band, seventh pass, clock-edit ECO |
+| Hold, both modes, ss / tt / ff | slack >= 0 | func +0.212 / +0.051 / +0.002 ns; shift +0.212 / +0.041 / +0.002 ns; met | route_band, seventh pass, clock-edit ECO |
+| Slew, capacitance | clean | 1,025 slew and 31 capacitance pins over at ss (worst 2.278 ns at a diode on a long net, and 400.5 fF); 41 and 13 at tt, 19 and 7 at ff | route_band, seventh pass, clock-edit ECO |
 | SRAM dout0 load | <= 27.6 fF | the sign-off's capacitance check at ff lists 7 pins over, the worst bank5 dout0[21] at 39.22 fF and dout0[30] at 35.09 fF | route_band, seventh pass, clock-edit ECO |
-| Clock slew at the registers, tt | <= 150 ps | up to 315.1 ps, 5 of 6,851 clock pins over, all on one leaf (worst lanes[1].plane[16]) | route_band, seventh pass, clock-edit ECO |
-| Port skew, clk_smp | <= 0.5 ns (sign-off) | 0.157 / 0.145 / 0.088 ns at ss / tt / ff | route_band, seventh pass, clock-edit ECO |
-| Insertion delay, clk_smp | <= 3.5 ns | final layout: 2.981 to 4.445 ns at ss, 1.670 to 2.488 at tt, 1.109 to 1.614 at ff (missed at ss; latest lanes[1].plane[16]) | route_band, seventh pass, clock-edit ECO |
+| Clock slew at the registers, tt | <= 150 ps | 138.7 ps at most, met | route_band, seventh pass, clock-edit ECO |
+| Port skew, clk_smp | <= 0.5 ns (sign-off) | 0.156 / 0.145 / 0.088 ns at ss / tt / ff | route_band, seventh pass, clock-edit ECO |
+| Insertion delay, clk_smp | <= 3.5 ns | final layout: 2.981 to 4.232 ns at ss, 1.670 to 2.363 at tt, 1.109 to 1.529 at ff (missed at ss; latest lanes[1].plane[16]) | route_band, seventh pass, clock-edit ECO |
 | Insertion delay, clk_lnk | <= 3.0 ns | 1.678 / 0.948 / 0.629 ns at ss / tt / ff | route_band, seventh pass, clock-edit ECO |
-| Skew within each domain | <= 0.6 ns | clk_smp 1.465 / 0.819 / 0.505 ns (missed at ss and tt), clk_lnk 0.101 / 0.064 / 0.041 ns | route_band, seventh pass, clock-edit ECO |
-| Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.279 to 4.743 ns, clk_lnk 2.133 to 2.234 ns; hold between the trees: clk_smp to clk_lnk +1.929 ns, clk_lnk to clk_smp +1.223 ns | route_band, seventh pass, clock-edit ECO |
+| Skew within each domain | <= 0.6 ns | clk_smp 1.252 / 0.694 / 0.420 ns (missed at ss and tt), clk_lnk 0.101 / 0.064 / 0.041 ns | route_band, seventh pass, clock-edit ECO |
+| Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.279 to 4.530 ns, clk_lnk 2.133 to 2.234 ns; hold between the trees: clk_smp to clk_lnk +1.929 ns, clk_lnk to clk_smp +1.223 ns | route_band, seventh pass, clock-edit ECO |
 | Hold buffers | < 8% of cell area | 253 cells, 2,532 um2, 0.59% | route_band, seventh pass, clock-edit ECO |
 | SRAM input hold | reported, estimate | +0.668 ns (bank4) to +1.806 ns (bank2) at ss (est., typical view) | route_band, seventh pass, clock-edit ECO |
 | Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.78% (14.0 mV); sign-off ir check passes (est.) | route_band, seventh pass, clock-edit ECO |
-| Power, workload at tt | reported | 107.24 mW; sign-off power check passes | route_band, seventh pass, clock-edit ECO |
+| Power, workload at tt | reported | 107.18 mW; sign-off power check passes | route_band, seventh pass, clock-edit ECO |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
 | Last SRAM read to first FIFO word | <= 10 cycles | RTL assertion, holds in every bench run | bench |
 | Cells | near 34,000 (limit 68,000) | 38,656 at LANES = 3 | synth_lanes3 |
@@ -102,12 +103,11 @@ Closed:
   as a block pin during every router call and joined to its net once after
   the ECO (`flow/pin_escape.tcl`); a tap stands in every untapped row piece
   and no keep-out sliver is under 3 um.
-- Hold in both modes at ss, tt and ff, with 253 hold buffers (0.59% of
-  the cell area), and the shift-mode hold between the trees (at least
-  +0.267 ns, clk_lnk to clk_smp at ff; two lockup latches in chain 7).
-  Setup at tt and ff, the reads of the far banks into the block buffer at
-  ss, and the port skew at every corner (seventh pass with the clock-edit
-  ECO). The routing hotspot of the fifth pass, relieved by a partial
+- Setup and hold in both modes at ss, tt and ff (+0.054 ns of setup at
+  ss), the clock slew at the registers (138.7 ps at tt) and the port skew
+  at every corner, on the seventh pass with the clock-edit ECO, whose
+  sign-off passes its slack and clocks groups; the shift-mode hold between
+  the trees (two lockup latches in chain 7). The routing hotspot of the fifth pass, relieved by a partial
   placement blockage during global placement (`flow/place_blockage.tcl`).
 - Scan: eight chains, the clk_lnk flops inside chain 7 between two lockup
   latches, no chain ending on a synchronizer's first stage; the crossings
@@ -121,7 +121,9 @@ Closed:
   registers more than 400 um from their tap leaf to a nearer leaf
   (`flow/clock_sinks.tcl`) and takes a delay stage out of each SRAM clock
   branch whose reads miss setup while its writes and read hold keep their
-  margins (`flow/sram_skew.tcl`).
+  margins (`flow/sram_skew.tcl`); after the sizing, a register still
+  within 0.1 ns of missing setup gets a delay stage behind its leaf where
+  the leaf's other paths keep their margins (`flow/leaf_skew.tcl`).
 - Mutants: 28 of 30 over all modules and 20 of 20 in control logic. The
   credit run catches the read credit's off-by-one. The ingest's zero-fill
   flag without reset is proved unable to change an output (`make
@@ -138,24 +140,20 @@ Closed:
 
 Open:
 
-- Setup at ss (-0.080 ns on one endpoint, the seventh pass with the
-  clock-edit ECO), slew and capacitance, clock slew on the 5 pins of one
-  leaf, and the `clk_smp` insertion and skew targets, all from
-  global-route detours in the full band (run record `route_band`): on the
+- Slew and capacitance (1,025 slew and 31 capacitance pins over at ss on
+  the seventh pass with the clock-edit ECO) and the `clk_smp` insertion
+  and skew targets, from global-route detours in the full band and from
+  the tree stage's long first-level nets (run record `route_band`): on the
   fourth pass 92 nets ran over 500 um longer than their pins' box, the
   worst 4,607 um for 993 um, and clock repeater nets up to 4,354 um for
   1,278 um. Most of them are sent out of the band by the first global
-  route. The band needs more horizontal tracks or fewer nets across it
-  (the clock trunk and the read data first), judged by the detour count at
-  global route. The global router's critical-net option alone left the
-  route unchanged. Giving the router all met3 and met4 tracks (fifth pass,
-  commit c131a1f) cut the overflow and the detours, but its detailed route
-  did not converge in one region; a partial placement blockage there
-  (sixth pass, commit 7404d81) let it converge, and global routing stopped
-  after 10 congestion passes (seventh pass, commit 40f5da5) left 3 nets
-  detoured by over 2 mm before the repairs instead of 31. On the seventh
-  pass the sizing ECO signed off at -0.081 ns (7 endpoints), and the
-  clock-edit ECO at -0.080 ns (1 endpoint), with hold met everywhere.
+  route. Giving the router all met3 and met4 tracks (fifth pass, commit
+  c131a1f) cut the overflow and the detours, but its detailed route did
+  not converge in one region; a partial placement blockage there (sixth
+  pass, commit 7404d81) let it converge, and global routing stopped after
+  10 congestion passes (seventh pass, commit 40f5da5) left 3 nets detoured
+  by over 2 mm before the repairs instead of 31. On the seventh pass the
+  clock-edit ECO then met setup, hold and the clock slew at the registers.
   Repairs on the routed layout that add nets do not help here: slew repair
   by `repair_design` halved the slew misses (1,041 to 574 pins at the
   ECO's closing extraction), and new clock stages went on the 29 clock
@@ -170,14 +168,13 @@ Open:
   stage (first-level buffers at the centre of their leaves, leaves bounded
   in span) and repairs slew at global route with a margin for the routed
   wire, at the cost of a new detailed route (3 h at 8 threads).
-  Every pass on this floorplan has missed setup at ss and the `clk_smp`
-  targets, so those items stand in `signoff/pending` with their best
-  figures.
+  Every pass on this floorplan has missed slew and the `clk_smp` targets,
+  so those items stand in `signoff/pending` with their best figures.
 - The SRAM `dout0` load (R9): 10 of 256 pins over 27.6 fF at ff on the
   fourth pass with the sizing ECO (scratch script); on the seventh pass
   with the clock-edit ECO the sign-off's capacitance check at ff lists 7
   pins over, the worst bank5 `dout0[21]` at 39.22 fF.
-- Utilization on the best layout is 50.4% against 46 +/- 2% (the repair
+- Utilization on the best layout is 50.5% against 46 +/- 2% (the repair
   buffers and diodes added after placement; 44.0% without the buffers
   added in placement).
 - Global routing ends with 3D overflow 363 on the fourth pass, 99 on the
@@ -197,9 +194,9 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not signed off, because the best layout misses setup at ss
-on one path, slew and capacitance, clock slew on one leaf, and the
-`clk_smp` insertion and skew targets (the open items above). A release
+Release 1.0 is not signed off, because the best layout misses slew and
+capacitance and the `clk_smp` insertion and skew targets (the open items
+above). A release
 run
 (`make signoff` in a clean clone with an empty build folder, run record
 `release_1_0`) built the flow inputs of commit 3342a26 in 3 hours 50
@@ -215,7 +212,7 @@ The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
 sign-off SPEF of each corner, and stand-alone SDC and a timing model for
 each mode and corner) are built from the final database and the sign-off
 parasitics of the same layout. Those of run `route_band`, seventh pass
-with the clock-edit ECO (`make handoff` at commit 514ba87 on that
+with the clock-edit ECO (`make handoff` at commit 475ef48 or later on that
 layout's database and sign-off extraction), fill
 the integration notes, the hold report and the port latency table in
 `doc/`, each marked as not signed off, and `make handoff-check` reads them
