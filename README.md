@@ -68,7 +68,7 @@ sign-off's worst slack.
 | Skew within each domain | <= 0.6 ns | clk_smp 1.252 / 0.694 / 0.420 ns (missed at ss and tt), clk_lnk 0.101 / 0.064 / 0.041 ns | route_band, seventh pass, clock-edit ECO |
 | Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.279 to 4.530 ns, clk_lnk 2.133 to 2.234 ns; hold between the trees: clk_smp to clk_lnk +1.929 ns, clk_lnk to clk_smp +1.223 ns | route_band, seventh pass, clock-edit ECO |
 | Hold buffers | < 8% of cell area | 253 cells, 2,532 um2, 0.59% | route_band, seventh pass, clock-edit ECO |
-| SRAM input hold | reported, estimate | +0.668 ns (bank4) to +1.806 ns (bank2) at ss (est., typical view) | route_band, seventh pass, clock-edit ECO |
+| SRAM input hold | reported, estimate | +0.666 ns (bank4) to +1.809 ns (bank2) at ss (est., typical view) | route_band, seventh pass, clock-edit ECO |
 | Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.78% (14.0 mV); sign-off ir check passes (est.) | route_band, seventh pass, clock-edit ECO |
 | Power, workload at tt | reported | 107.18 mW; sign-off power check passes | route_band, seventh pass, clock-edit ECO |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
@@ -134,7 +134,7 @@ Closed:
 - The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
   port-latency`, `make handoff-check`), run on the best layout (route_band,
-  seventh pass with the clock-edit ECO, at commit 514ba87). Its figures
+  seventh pass with the clock-edit ECO, at commit 563df1a). Its figures
   fill the integration notes, the hold report and the port latency table
   in `doc/`, marked as not signed off.
 
@@ -212,7 +212,7 @@ The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
 sign-off SPEF of each corner, and stand-alone SDC and a timing model for
 each mode and corner) are built from the final database and the sign-off
 parasitics of the same layout. Those of run `route_band`, seventh pass
-with the clock-edit ECO (`make handoff` at commit 475ef48 or later on that
+with the clock-edit ECO (`make handoff` at commit 563df1a on that
 layout's database and sign-off extraction), fill
 the integration notes, the hold report and the port latency table in
 `doc/`, each marked as not signed off, and `make handoff-check` reads them
