@@ -201,6 +201,29 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - router 0 on every variant that reached its antenna rounds
      - 432,081 (sizing ECO, sign-off cell area)
 
+   * - route_band, seventh pass, slew ECO variants
+     - 40f5da5 through detailed routing; the ECO of 475ef48 with the steps
+       of ``flow/slew_repair.tcl`` and ``flow/eco_guides.tcl`` in scratch
+       checkouts
+     - the first slew ECO (sizing, read buffers moved to their pins,
+       buffers beside drivers; signed off: SIGNOFF FAIL, setup -3.103 ns,
+       716 slew pins at ss); with repeaters and clock stages (reroute
+       stopped at 84 violations after 59 passes); the same with the
+       global route's guides (signed off: SIGNOFF FAIL, setup -0.299 ns,
+       slew 33 / 4 / 0 pins, capacitance met); with those guides on
+       detoured nets only (stopped at 26 violations after 59 passes);
+       the old guides without the clock repeaters (signed off: SIGNOFF
+       FAIL, failed slack only: setup -0.041 ns, hold -0.057 ns; slew 45 /
+       4 / 0 pins, capacitance met)
+     - 1,878 to 2,149 nets rerouted; 53 to 133 hold buffers
+     - -3.103, -0.299 and -0.041 signed off (func, ss)
+     - -37.49, -0.436 and -0.041 signed off (func, ss)
+     - worst -0.237, -0.089 and -0.057 (tt) signed off
+     - as the seventh pass
+     - router 0 on the three variants that finished, after their antenna
+       rounds; sign-off routing, DRC and LVS pass
+     - 434,553, 436,885 and 435,933 (sign-off cell area)
+
    * - route_band, seventh pass
      - 40f5da5 (hotspot blockage at 80%, 10 congestion passes)
      - global route with repair and diodes; detailed route at 0 after

@@ -36,10 +36,13 @@ the record of its figures; the own scripts miss the `clk_smp` insertion
 and skew targets at ss and tt (4.232 ns, skew 1.252 ns at ss) and
 utilization (50.5%). The slow edges
 come from the global route's detours of long nets and from the tree
-stage's long first-level nets in the gated branches: slew repair and new
-clock stages on the routed layout were tried, and the incremental global
-route took their new nets around the band (run record `route_band`, ECO
-variants on the seventh pass). The hand-off views (`make handoff`), the
+stage's long first-level nets in the gated branches. A slew ECO on the
+same routed database that works from the routed wires and gives every
+rerouted net back the guides of the layout's global route
+(`flow/slew_repair.tcl`, `flow/eco_guides.tcl`, not yet called by the
+flow) brought slew to 45 / 4 / 0 pins at ss / tt / ff and capacitance to
+none, but missed setup by 0.041 ns and hold by 0.057 ns, so it is not the
+best layout (run record `route_band`, slew ECO on the seventh pass). The hand-off views (`make handoff`), the
 integration notes, the hold report and the port latency table in `doc/`
 come from this layout; `make handoff-check` reads the views back with the
 sign-off's worst slack.
@@ -154,26 +157,36 @@ Open:
   10 congestion passes (seventh pass, commit 40f5da5) left 3 nets detoured
   by over 2 mm before the repairs instead of 31. On the seventh pass the
   clock-edit ECO then met setup, hold and the clock slew at the registers.
-  Repairs on the routed layout that add nets do not help here: slew repair
-  by `repair_design` halved the slew misses (1,041 to 574 pins at the
-  ECO's closing extraction), and new clock stages went on the 29 clock
-  nets with edges over 0.6 ns at ss, but the incremental global route sent
-  the new nets around the band (3,926 um of wire for a 368 um box on one clock
-  net), and setup fell to -0.77 and -6.41 ns (run record `route_band`, ECO
-  variants on the seventh pass). The slow clock edges come from the tree
-  stage itself: each gated branch's first-level buffer sits at its gate and
-  drives 14 to 22 leaf buffers up to 700 um away (2.1 to 2.5 mm of wire,
-  0.66 to 0.98 ns edges at ss), and one tap leaf held a register 702 um
-  from its buffer. The next pass builds those nets shorter at the tree
-  stage (first-level buffers at the centre of their leaves, leaves bounded
-  in span) and repairs slew at global route with a margin for the routed
-  wire, at the cost of a new detailed route (3 h at 8 threads).
+  Slew repair by `repair_design` on the routed layout halved the slew
+  misses (1,041 to 574 pins at the ECO's closing extraction), and new
+  clock stages went on the 29 clock nets with edges over 0.6 ns at ss, but
+  the incremental global route sent the rerouted nets around the band
+  (3,926 um of wire for a 368 um box on one clock net), and setup fell to
+  -0.77 and -6.41 ns (run record `route_band`, ECO variants on the seventh
+  pass). A slew ECO on the same database sizes drivers, moves each
+  read-data pin's first buffer to the pin, puts a repeater at the middle
+  of each long net's routed path, splits the gated branches' first-level
+  nets between two buffers at their leaves, and gives every rerouted net
+  back its guides from the layout's global route. Without those guides,
+  75 rerouted nets came back over 200 um longer (setup -3.103 ns); with
+  them, the reroute converged and the sign-off found 45 / 4 / 0 slew pins
+  and no capacitance pin, with setup -0.041 ns on one endpoint and hold
+  -0.057 ns on scan inputs (run record `route_band`, slew ECO on the
+  seventh pass). Clock repeaters on the root-to-gate and trunk nets made
+  the gated branches behind them 0.5 ns later and were left out. What is
+  left: a larger setup and hold margin in that ECO, a repeater for the
+  nets whose wire is long though their pins are close (net19160, 2 mm for
+  pins 563 um apart), and the `clk_smp` root-to-gate and trunk nets (0.75
+  to 0.86 ns at ss), which need shorter nets from the tree stage.
   Every pass on this floorplan has missed slew and the `clk_smp` targets,
   so those items stand in `signoff/pending` with their best figures.
 - The SRAM `dout0` load (R9): 10 of 256 pins over 27.6 fF at ff on the
   fourth pass with the sizing ECO (scratch script); on the seventh pass
   with the clock-edit ECO the sign-off's capacitance check at ff lists 7
-  pins over, the worst bank5 `dout0[21]` at 39.22 fF.
+  pins over, the worst bank5 `dout0[21]` at 39.22 fF. The slew ECO, which
+  moves each read-data pin's first buffer to the pin, met the limit at
+  every corner on a layout that misses timing (run record `route_band`,
+  slew ECO on the seventh pass).
 - Utilization on the best layout is 50.5% against 46 +/- 2% (the repair
   buffers and diodes added after placement; 44.0% without the buffers
   added in placement).
