@@ -64,7 +64,7 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_c
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
 DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl flow/pin_escape.tcl
 ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_sinks.tcl flow/sram_skew.tcl flow/leaf_skew.tcl flow/tie_padding.tcl \
-	flow/pin_escape.tcl
+	flow/pin_escape.tcl flow/slew_repair.tcl flow/eco_guides.tcl flow/eco_round.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)
@@ -118,13 +118,21 @@ $(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
 	touch $@
 
 # The timing ECO repairs on extracted parasitics and reroutes what it
-# touched, before fill.
+# touched, before fill: a first round on the detailed route's extraction,
+# then the later rounds (ECO_ROUNDS), each on the extraction of the round
+# before.
+ECO_ROUNDS = 2 3 4
 $(STAMPS)/route.done: $(STAMPS)/drt.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_SPEF=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_report \
 	  ECO_SPEF=5_2_after_eco ECO_REPORT=1
+	for round in $(ECO_ROUNDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco$$round ECO_ROUND=$$round \
+	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco$${round}_report \
+	    ECO_SPEF=5_2_after_eco$$round ECO_REPORT=1 || exit 1; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

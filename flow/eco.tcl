@@ -45,21 +45,47 @@ foreach inst [$block getInsts] {
 # Around that, three clock edits that change few wires: far registers of the
 # tap leaves move to a nearer leaf, the SRAM branches whose read paths miss
 # setup lose delay stages, and after sizing a register still within 0.1 ns
-# of missing setup gets a delay stage behind its leaf. New clock stages and slew repair by
-# repair_design were tried on the seventh pass and left out: the
-# incremental global route took their new nets around the band, and the
-# closing extraction read -0.77 and -6.41 ns of setup (runs/route_band.rst,
-# ECO variants on the seventh pass's routed database).
+# of missing setup gets a delay stage behind its leaf. New clock stages and
+# slew repair by repair_design were tried on the seventh pass and left out:
+# the incremental global route took the rerouted nets around the band, and
+# the closing extraction read -0.77 and -6.41 ns of setup
+# (runs/route_band.rst, ECO variants on the seventh pass's routed
+# database). The slew repair of slew_repair.tcl works from the routed wires
+# instead, and every rerouted net takes back the guides of the layout's
+# global route (eco_guides.tcl, runs/route_band.rst, slew ECO on the
+# seventh pass).
 #
 # The setup margin is 0.2 ns, since the reroute of the resized cells' nets
 # took 0.10 ns (seventh pass) and 0.25 ns (sixth pass) off the estimate,
 # and the hold margin 0.05 ns, since a 0.03 ns margin left one scan-input
 # path 6 ps short in the shift-mode view at ff (sixth pass).
+
+# The global route's guides of every net, for the rerouted nets to take
+# back after the incremental global route (eco_guides.tcl)
+source $::env(FLOW_DIR)/eco_guides.tcl
+eco_guides::snapshot
 global_route -start_incremental
 source $::env(FLOW_DIR)/clock_sinks.tcl
 clock_sinks::run 400
 source $::env(FLOW_DIR)/sram_skew.tcl
 sram_skew::run 0.1 0.2
+# Slew and capacitance repair that keeps each net's path
+# (slew_repair.tcl): read-data buffers over 40 um from their pin move to it;
+# drivers are sized to bring their nets under 0.68 ns at ss, which leaves
+# 0.07 ns for the reroute under the sign-off's 0.75 ns (the extraction that
+# the ECO reads gave the sign-off's worst slews to 0.01 ns on the seventh
+# pass); nets still over it whose pins span 600 um or more get a buf_16 at
+# the middle of their routed path; a gated branch whose first buffer's net
+# is over 0.70 ns gets its leaves split between two clkbuf_16; and a driver
+# that is already the largest of its kind gets a buf_8 beside it on the
+# shorter nets, where it has 0.2 ns of setup to spare. Setup and hold repair
+# follow with the new stages in place.
+source $::env(FLOW_DIR)/slew_repair.tcl
+slew_repair::read_buffers 40
+slew_repair::size 0.68 3
+slew_repair::repeaters 0.68 600 sky130_fd_sc_hd__buf_16
+slew_repair::clock_split 0.70 6 sky130_fd_sc_hd__clkbuf_16
+slew_repair::buffer_drivers 0.68 600 0.2 sky130_fd_sc_hd__buf_8
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 source $::env(FLOW_DIR)/leaf_skew.tcl
@@ -115,6 +141,10 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 960 "ECO: [dict size $touched] nets rerouted."
 global_route -end_incremental -allow_congestion
+# Rerouted nets go back to the global route's guides, with patches up to
+# 150 um to pins that those miss; nets of over 50 pins lend no guides to
+# the nets of their cells.
+eco_guides::restore 150 50
 
 # Rerouted nets at the turned banks' data pins are routed to their escapes
 # (detailed_route as wrapped there).
@@ -131,6 +161,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 # after the ECO's first route had reached 0 violations).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -allow_congestion
+  eco_guides::restore 150 50
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
 

@@ -17,9 +17,7 @@
 # old guides, or with a pin beyond that distance, keeps the incremental
 # global route's guides.
 #
-# flow/eco.tcl does not call these steps at this commit: the ECO variants
-# that did are recorded in runs/route_band.rst (slew ECO on the seventh
-# pass), with the calls that they made.
+# Every ECO round (eco.tcl, eco_round.tcl) calls these steps.
 namespace eval eco_guides {
   variable guides
   variable inst_nets

@@ -17,7 +17,9 @@ namespace eval leaf_skew {
     if {![llength $ends]} { return 1e9 }
     return [get_property [lindex $ends 0] slack]
   }
-  proc run {slack_max setup_margin hold_margin setup_delay hold_delay} {
+  # The stages are named <prefix>_<n>, so that a later ECO round gives new
+  # names.
+  proc run {slack_max setup_margin hold_margin setup_delay hold_delay {prefix clock_smp_skew}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set added 0
@@ -52,7 +54,7 @@ namespace eval leaf_skew {
         utl::info FLW 985 [format "%s (%.3f ns): leaf %s kept, its registers launch with %.3f ns of setup and capture with %.3f ns of hold." $cell $miss [$leaf getName] $launch $capture]
         continue
       }
-      set name clock_smp_skew_$added
+      set name ${prefix}_$added
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
       lassign [$leaf getLocation] x y
       $buffer setLocation $x $y

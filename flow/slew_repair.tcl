@@ -19,11 +19,19 @@
 # gets a buffer beside it. The rerouted nets then take back the guides of
 # the layout's global route (eco_guides.tcl).
 #
-# flow/eco.tcl does not call these steps at this commit: the ECO variants
-# that did are recorded in runs/route_band.rst (slew ECO on the seventh
-# pass), with the calls that they made.
+# The first ECO round (eco.tcl) and the later ones (eco_round.tcl) call
+# these steps; their variants on the seventh pass are recorded in
+# runs/route_band.rst (slew ECO on the seventh pass, and ECO rounds on the
+# fifth slew ECO variant).
 namespace eval slew_repair {
   variable repeater_count 0
+  # Names of the cells and nets that a round adds begin with the prefix, so
+  # that a later round on the same database gives new names.
+  variable prefix slew
+  # Macro pins with a bus index (the banks' din0[13]) are found by their
+  # name as the timer prints it. The first round looks them up with the
+  # brackets escaped, as in cell names, and so leaves them out.
+  variable bus_pins 0
   # Pins over a slew target, from the timer's check with the SDC limit
   # lowered to the target for the query
   proc over {target} {
@@ -43,6 +51,7 @@ namespace eval slew_repair {
   # The net of a pin name, and its driver
   proc pin_net {pin} {
     set p [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$p eq "" && $::slew_repair::bus_pins} { set p [get_pins -quiet $pin] }
     if {$p eq ""} { return "" }
     return [sta::sta_to_db_net [get_nets -of_objects $p]]
   }
@@ -190,6 +199,65 @@ namespace eval slew_repair {
     utl::info FLW 993 "Read data: $moved buffers moved to their pins."
   }
 
+  # Tie cells of the banks' unused pins: a conb_1 that lies more than a
+  # distance (um) from the bank pin that it ties goes to the pin, with the
+  # net's diodes. The banks' own Liberty limits their pins' slew to 0.04 ns
+  # at ss, and the tie of bank0's addr1[3] stood 269 um from its pin
+  # (0.0437 ns in the sign-off of the third ECO round). The timer of the
+  # ECO rounds reads the banks' run-time view, which has no such limit, so
+  # the distance is the test.
+  proc tie_cells {distance} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach sram [$block getInsts] {
+      if {![[$sram getMaster] isBlock]} { continue }
+      foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} { continue }
+        set tie ""
+        set diodes {}
+        set others 0
+        foreach pin [$net getITerms] {
+          if {$pin eq $iterm} { continue }
+          set master [[$pin getInst] getMaster]
+          if {[string match *conb* [$master getName]]} {
+            set tie [$pin getInst]
+          } elseif {[string match *diode* [$master getName]]} {
+            lappend diodes [$pin getInst]
+          } else {
+            incr others
+          }
+        }
+        if {$tie eq "" || $others} { continue }
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$tie getLocation] x y
+        set far [expr {abs($x - $px) + abs($y - $py)}]
+        if {$far <= $distance * $micron} { continue }
+        # A tie that serves other pins as well stays.
+        set shared 0
+        foreach tie_pin [$tie getITerms] {
+          if {[$tie_pin getNet] ne "NULL" && [$tie_pin getNet] ne $net && [[$tie_pin getNet] getSigType] ni {POWER GROUND}} {
+            set shared 1
+          }
+        }
+        if {$shared} { continue }
+        $tie setLocation $px $py
+        $tie setPlacementStatus PLACED
+        foreach diode $diodes {
+          $diode setLocation $px $py
+          $diode setPlacementStatus PLACED
+        }
+        incr moved
+        utl::info FLW 1004 [format "Tie: %s %.0f um from %s/%s, moved to the pin." [name $tie] \
+          [expr {$far / double($micron)}] [name $sram] [[$iterm getMTerm] getName]]
+      }
+    }
+    utl::info FLW 1005 "Tie: $moved tie cells moved to their bank pins."
+  }
+
   # A driver that is the largest of its kind and still over the target gets
   # a buffer beside it, on nets whose pins' box is up to a half perimeter
   # (um), where the driver has a setup margin (ns). The old net keeps its
@@ -220,10 +288,10 @@ namespace eval slew_repair {
         continue
       }
       set before [net_worst $net]
-      set buffer [odb::dbInst_create $block $master slew_buffer_$added]
+      set buffer [odb::dbInst_create $block $master ${::slew_repair::prefix}_buffer_$added]
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
-      set short [odb::dbNet_create $block slew_net_$added]
+      set short [odb::dbNet_create $block ${::slew_repair::prefix}_net_$added]
       $iterm disconnect
       $iterm connect $short
       [$buffer findITerm A] connect $short
@@ -434,7 +502,11 @@ namespace eval slew_repair {
     return $points
   }
 
-  proc repeaters {target min_span cell {pattern ""}} {
+  # A net is taken where its pins span a half perimeter of min_span (um) or
+  # more (measure span), or where its routed path from the driver to the
+  # farthest load is that long (measure path): a net of the fifth slew ECO
+  # variant had 2,026 um of wire for pins 563 um apart.
+  proc repeaters {target min_span cell {pattern ""} {measure span}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $cell]
@@ -454,7 +526,7 @@ namespace eval slew_repair {
       set iterm [driver $net]
       if {$iterm eq ""} { continue }
       set box [$net getTermBBox]
-      if {[$box dx] + [$box dy] < $min_span * $micron} { continue }
+      if {$measure eq "span" && [$box dx] + [$box dy] < $min_span * $micron} { continue }
       set segments [wire_segments $net]
       if {![llength $segments]} { continue }
       set pins {}
@@ -484,6 +556,7 @@ namespace eval slew_repair {
         }
       }
       if {$far eq ""} { continue }
+      if {$measure eq "path" && $far_distance < $min_span * $micron} { continue }
       # A wire whose pieces the graph does not join (a path shorter than the
       # straight distance to a load) is left alone.
       set reach 0
@@ -523,10 +596,10 @@ namespace eval slew_repair {
       }
       if {$best eq ""} { continue }
       lassign $spot x y
-      set repeater [odb::dbInst_create $block $master slew_repeater_[incr ::slew_repair::repeater_count]]
+      set repeater [odb::dbInst_create $block $master ${::slew_repair::prefix}_repeater_[incr ::slew_repair::repeater_count]]
       $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $repeater setPlacementStatus PLACED
-      set upstream [odb::dbNet_create $block slew_repeater_net_$::slew_repair::repeater_count]
+      set upstream [odb::dbNet_create $block ${::slew_repair::prefix}_repeater_net_$::slew_repair::repeater_count]
       $upstream setSigType [$net getSigType]
       $iterm disconnect
       $iterm connect $upstream

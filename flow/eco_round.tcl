@@ -1,0 +1,168 @@
+# Later timing ECO rounds, each on the routed database of the round before
+#
+# The first round (eco.tcl) repairs on the extraction of the detailed route
+# and reroutes about 2,000 nets. On the seventh pass of the band layout it
+# read +0.107 ns of setup and no hold miss before its reroute, and the
+# extraction after the reroute -0.041 ns of setup (exponent[3]) and
+# -0.05 ns of hold at ff (scan inputs of the block buffer's quarter 3,
+# behind a gated branch that the clock split had made later), with 42 pins
+# over the slew limit at ss; the sign-off read the same (runs/route_band.rst,
+# slew ECO on the seventh pass). Each later round (ECO_ROUND 2, 3, 4) reads
+# the extraction after the round before (5_2_after_eco, 5_2_after_eco2,
+# 5_2_after_eco3), repairs what is left, and reroutes the nets that it
+# touches on their old guides.
+#
+# The second round also puts a clkbuf_16 at the middle of the clk_smp nets
+# that run 1.8 to 2.4 mm from the clock's corner to the five gated branches
+# and of two trunk nets, whose far pins read 0.60 to 0.86 ns at ss with one
+# clkbuf_16 driving each: on every root-to-gate net alike, so that the
+# gated branches keep their skew among themselves. The third round repairs
+# the timing that the new stages move.
+set round $::env(ECO_ROUND)
+set spef [expr {$round == 2 ? "5_2_after_eco" : "5_2_after_eco[expr {$round - 1}]"}]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/tie_padding.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${spef}_$corner.spef
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Connections and places before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+proc inst_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [inst_key $inst]
+}
+
+source $::env(FLOW_DIR)/eco_guides.tcl
+eco_guides::snapshot
+global_route -start_incremental
+
+# Slew: drivers sized to 0.70 ns at ss (this extraction matched the
+# sign-off's slews to 0.01 ns), data nets whose routed path to the farthest
+# load is 600 um or more (400 um from the fourth round) get a buf_16 at its
+# middle, and gates at their largest size get a buf_8 beside them. Cells and
+# nets that this round adds are named slew<round>_*, and the banks' bus
+# pins (din0, addr0) are looked up too.
+source $::env(FLOW_DIR)/slew_repair.tcl
+set slew_repair::prefix slew$round
+set slew_repair::bus_pins 1
+slew_repair::size 0.70 3
+# From the fourth round on, data nets from 400 um of routed path: the net
+# that the third round left over the limit (_05936_, an or2_4 at its
+# largest size over 645 um of wire) has its far loads 1.2 ns from missing
+# setup and its near load 0.17 ns, so a repeater on the far branch takes
+# load off the critical one.
+set min_path [expr {$round >= 4 ? 400 : 600}]
+slew_repair::repeaters 0.70 $min_path sky130_fd_sc_hd__buf_16 "" path
+if {$round == 2} {
+  slew_repair::repeaters 0.55 600 sky130_fd_sc_hd__clkbuf_16 {^clock_smp_(root_gates_[0-9]+|tap_1_3_0|repeater_1_1)$} path
+}
+slew_repair::buffer_drivers 0.70 600 0.1 sky130_fd_sc_hd__buf_8
+# From the fourth round on, the banks' tie cells go to their pins.
+if {$round >= 4} {
+  slew_repair::tie_cells 20
+}
+
+# Setup by sizing and pin swaps, with 0.1 ns of margin; hold at ff with
+# 0.08 ns, since hold at tt, which this session does not load, read 0.01 ns
+# worse than at ff on the scan inputs that the first round left.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# The reroute moves setup by up to 0.2 ns against this session's estimate:
+# a second round without the clock stages read +0.12 ns before its reroute
+# and -0.067 ns after it on exponent[3], through cells that it had not
+# resized (runs/route_band.rst, ECO rounds on the fifth slew ECO variant).
+# So from the third round on, once the second round's clock stages are
+# routed and extracted, a register still within 0.15 ns of missing setup
+# gets its capture clock later by a delay stage behind its leaf, where the
+# leaf's registers launch with 0.4 ns to spare. Its hold guard is left to
+# the hold repair that follows: the stage's 0.12 ns at ff may take the
+# paths captured there below zero, and the hold repair puts buffers on
+# them, which have the stage's delay in setup to spare.
+if {$round >= 3} {
+  source $::env(FLOW_DIR)/leaf_skew.tcl
+  leaf_skew::run 0.15 0.1 -0.12 0.3 0.12 clock_smp_skew_r$round
+}
+repair_timing -hold -hold_margin 0.08
+report_worst_slack -max
+report_worst_slack -min
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq [inst_key $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {500 700}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again on
+# their old guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [inst_key $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 961 "ECO round $round: [dict size $touched] nets rerouted."
+global_route -end_incremental -allow_congestion
+eco_guides::restore 150 50
+
+# Routing, antenna rounds and the banks' pin escapes as in the first round
+# (eco.tcl); the timing of the round is read from its extraction, in a
+# session of its own.
+source $::env(FLOW_DIR)/pin_escape.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco${round}_drc.rpt -verbose 1
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas -allow_congestion
+  eco_guides::restore 150 50
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco${round}_drc.rpt -verbose 1
+}
+pin_escape::add_wires
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco${round}_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
