@@ -224,6 +224,28 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
        rounds; sign-off routing, DRC and LVS pass
      - 434,553, 436,885 and 435,933 (sign-off cell area)
 
+   * - route_band, seventh pass, ECO rounds
+     - 40f5da5 through detailed routing; the ECO of 5c8b695 (four rounds),
+       built in scratch checkouts at 8 threads and signed off again in the
+       checkout
+     - rounds 2 to 4 on the fifth slew ECO variant (round 2 with clock
+       stages on the ``clk_smp`` root-to-gate and trunk nets and the banks'
+       bus pins, round 3 with leaf delay stages, round 4 with a repeater
+       on the last long net and the banks' tie cells at their pins); GDS
+       and a full sign-off; also a round 2 without clock stages (signed
+       off: SIGNOFF FAIL, setup -0.064 ns, slew 27 / 1 / 0 pins) and
+       rounds 2 and 3 alone (SIGNOFF OPEN, slew 8 / 0 / 0 pins)
+     - 984, 78 and 51 nets rerouted; 432, 25 and 1 hold buffers; 733 hold
+       buffers in all (1.66% of cell area)
+     - +0.172 signed off (func, ss); +2.398 at tt, +3.284 at ff
+     - 0 signed off
+     - +0.283 / +0.117 / +0.070 func, +0.283 / +0.117 / +0.059 shift (ss /
+       tt / ff) signed off
+     - as the seventh pass
+     - router 0 after each round's reroute and antenna rounds; sign-off
+       routing, DRC and LVS pass
+     - 441,109 (sign-off cell area)
+
    * - route_band, seventh pass
      - 40f5da5 (hotspot blockage at 80%, 10 congestion passes)
      - global route with repair and diodes; detailed route at 0 after
@@ -363,5 +385,7 @@ routing on the band).
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``) and holds the main figures of the sign-off run of
-``route_spine`` rebuilt from a clean checkout, against which later runs are
-compared.
+``route_band``, seventh pass, ECO rounds (``SIGNOFF PASS``, run in the
+checkout at commit 5c8b695 on the layout built in the scratch checkouts),
+against which later runs are compared. Until that run it held those of
+``route_spine``.
