@@ -92,7 +92,10 @@ findings are added here.
      - high
      - Placement rows run along each active macro edge. Pins that no cell
        can meet are listed with a reason.
-     - placed and routed runs, electrical checks on every SRAM pin
+     - placed and routed runs, electrical checks on every SRAM pin; the
+       sign-off of run route_band, seventh pass with the ECO rounds, finds
+       no SRAM pin over its limit (read-data buffers and tie cells moved
+       to their pins by the ECO)
    * - R10
      - A reset of ``clk_lnk`` alone in mid-frame let the smp side carry on
        with its record, so the link received words with no header.
@@ -188,9 +191,10 @@ through the same way, with its failing case counted on the placed design.
        against 71,657 overflow on the spine; the fourth pass of route_band
        routes to zero violations and passes the sign-off's routing, DRC
        and LVS, though long nets still detour out of the band (setup
-       -0.526 ns at ss after the sizing ECO on the fourth pass, -0.080 ns
-       after the clock-edit ECO on the seventh, open; run record
-       route_band)
+       -0.526 ns at ss after the sizing ECO on the fourth pass); the
+       seventh pass with the four ECO rounds is signed off (SIGNOFF PASS
+       at commit 5c8b695: +0.172 ns of setup at ss, no slew or
+       capacitance pin over; run record route_band)
 
 The floorplan change from the spine to the band was reviewed against the
 requirements and the architecture for faults against the budgets and the
