@@ -1,23 +1,12 @@
 # Later timing ECO rounds, each on the routed database of the round before
 #
-# The first round (eco.tcl) repairs on the extraction of the detailed route
-# and reroutes about 2,000 nets. On the seventh pass of the band layout it
-# read +0.107 ns of setup and no hold miss before its reroute, and the
-# extraction after the reroute -0.041 ns of setup (exponent[3]) and
-# -0.05 ns of hold at ff (scan inputs of the block buffer's quarter 3,
-# behind a gated branch that the clock split had made later), with 42 pins
-# over the slew limit at ss; the sign-off read the same (runs/route_band.rst,
-# slew ECO on the seventh pass). Each later round (ECO_ROUND 2, 3, 4) reads
-# the extraction after the round before (5_2_after_eco, 5_2_after_eco2,
-# 5_2_after_eco3), repairs what is left, and reroutes the nets that it
-# touches on their old guides.
-#
-# The second round also puts a clkbuf_16 at the middle of the clk_smp nets
-# that run 1.8 to 2.4 mm from the clock's corner to the five gated branches
-# and of two trunk nets, whose far pins read 0.60 to 0.86 ns at ss with one
-# clkbuf_16 driving each: on every root-to-gate net alike, so that the
-# gated branches keep their skew among themselves. The third round repairs
-# the timing that the new stages move.
+# A round reads the extraction after the round before (5_2_after_eco,
+# 5_2_after_eco2, 5_2_after_eco3), because the ECO times its own new and
+# resized nets on estimates until they are routed and extracted: the first
+# round read +0.107 ns of setup before its reroute and -0.041 ns after it
+# (runs/route_band.rst, ECO rounds on the fifth slew ECO variant). The
+# second round also puts a clkbuf_16 on every clk_smp root-to-gate net
+# alike, so that the gated branches keep their skew among themselves.
 set round $::env(ECO_ROUND)
 set spef [expr {$round == 2 ? "5_2_after_eco" : "5_2_after_eco[expr {$round - 1}]"}]
 
