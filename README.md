@@ -68,9 +68,9 @@ name their run; the run table (`runs/README.rst`) gives each run's commit.
 | Insertion delay, clk_smp | <= 3.5 ns | final layout: 2.987 to 4.633 ns at ss, 1.673 to 2.621 at tt, 1.111 to 1.706 at ff (missed at ss; latest lanes[1].plane[16], behind two of the ECO's trunk repeaters); 4.232 ns at ss on the clock-edit ECO | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Insertion delay, clk_lnk | <= 3.0 ns | 1.683 / 0.951 / 0.631 ns at ss / tt / ff | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Skew within each domain | <= 0.6 ns | clk_smp 1.646 / 0.948 / 0.595 ns (missed at ss and tt), clk_lnk 0.106 / 0.066 / 0.042 ns | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
-| Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.287 to 4.933 ns, clk_lnk 2.134 to 2.240 ns; hold between the trees: clk_smp to clk_lnk +1.936 ns, clk_lnk to clk_smp +1.227 ns | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
+| Shift mode, from scan_clk, ss | reported on its own | clk_smp 3.287 to 4.933 ns, clk_lnk 2.134 to 2.240 ns; hold between the trees: clk_smp to clk_lnk +1.935 ns, clk_lnk to clk_smp +1.227 ns (hold report) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Hold buffers | < 8% of cell area | 733 cells, 7,337.0 um2, 1.66% | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
-| SRAM input hold | reported, estimate | +0.454 ns (bank4) to +1.915 ns (bank2) at ss (est., typical view) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
+| SRAM input hold | reported, estimate | +0.446 ns (bank4) to +1.920 ns (bank2) at ss (est., typical view; hold report) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.78% (14.0 mV); sign-off ir check passes (est.) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Power, workload at tt | reported | 107.67 mW; sign-off power check passes | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Sustained worst-case input | 0 stall cycles over >= 512 blocks | 0 over 768 blocks | bench, test=workload |
@@ -203,7 +203,11 @@ an empty build folder) has not been made of it: the last one (run record
 minutes to its sign-off and repeated the working run's figures to the last
 digit (`SIGNOFF OPEN`, with slack, clocks, electrical and record open),
 and the route stage has since grown by the ECO's four rounds (about 95
-minutes). RELEASE_CHECK Earlier release runs, of commits 606cb8e and
+minutes). `signoff run signoff/pelite_bpc.toml --release`, run on the
+signed-off layout in the checkout's build folder at commit 79e96f6 (its own
+output folder), ended in `SIGNOFF PASS pelite_bpc: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, so the release bars hold on
+this layout. Earlier release runs, of commits 606cb8e and
 7b94199, stopped in their routing stages on errors since fixed.
 
 The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
