@@ -20,18 +20,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Connections before the repair
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Connections and places before the repair
+source $::env(FLOW_DIR)/eco_reroute.tcl
+eco_reroute::snapshot
 
 # Repair
 # Setup is repaired by sizing and pin swaps alone, and hold by buffers at the
@@ -92,82 +83,10 @@ source $::env(FLOW_DIR)/leaf_skew.tcl
 leaf_skew::run 0.1 0.1 0.0 0.3 0.12
 repair_timing -hold -hold_margin 0.05
 
-# Only new and resized cells move in legalization: the others are locked
-# around it, so that their nets keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {500 700}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires, and the router
-# connects them again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 960 "ECO: [dict size $touched] nets rerouted."
-global_route -end_incremental -allow_congestion
-# Rerouted nets go back to the global route's guides, with patches up to
-# 150 um to pins that those miss; nets of over 50 pins lend no guides to
-# the nets of their cells.
-eco_guides::restore 150 50
-
-# Rerouted nets at the turned banks' data pins are routed to their escapes
-# (detailed_route as wrapped there).
-source $::env(FLOW_DIR)/pin_escape.tcl
-
-# The routing layers are the database's (set at the floorplan); this version
-# of the router refuses its own layer options (DRT-0509).
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-
-# Antennas on the rerouted nets
-# The repair routes its diodes' nets globally, and without -allow_congestion
-# it marks every guide congested where the band's south data edges keep
-# their overflow; the router then refuses them all (DRT-0352, fourth pass,
-# after the ECO's first route had reached 0 violations).
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  eco_guides::restore 150 50
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-}
-
-# The turned banks' escapes join their nets now that routing is done.
-pin_escape::add_wires
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+# Legalization of the new and resized cells, and the reroute of their nets
+eco_reroute::legalize
+utl::info FLW 960 "ECO: [eco_reroute::destroy_touched] nets rerouted."
+eco_reroute::route $::env(REPORTS_DIR)/5_2_eco_drc.rpt $::env(REPORTS_DIR)/5_2_eco_antennas.log
 
 # The database is written at once. Timing after the round is read in a
 # session of its own (eco_extract.tcl): the escapes' block pins, made and

@@ -25,20 +25,8 @@ report_worst_slack -min
 report_tns
 
 # Connections and places before the repair
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-proc inst_key {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [inst_key $inst]
-}
+source $::env(FLOW_DIR)/eco_reroute.tcl
+eco_reroute::snapshot
 
 source $::env(FLOW_DIR)/eco_guides.tcl
 eco_guides::snapshot
@@ -94,64 +82,9 @@ repair_timing -hold -hold_margin 0.08
 report_worst_slack -max
 report_worst_slack -min
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq [inst_key $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {500 700}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires and are routed again on
-# their old guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [inst_key $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 961 "ECO round $round: [dict size $touched] nets rerouted."
-global_route -end_incremental -allow_congestion
-eco_guides::restore 150 50
-
-# Routing, antenna rounds and the banks' pin escapes as in the first round
-# (eco.tcl); the timing of the round is read from its extraction, in a
-# session of its own.
-source $::env(FLOW_DIR)/pin_escape.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco${round}_drc.rpt -verbose 1
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-  repair_antennas -allow_congestion
-  eco_guides::restore 150 50
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco${round}_drc.rpt -verbose 1
-}
-pin_escape::add_wires
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco${round}_antennas.log
+# Legalization of the new and resized cells, and the reroute of their nets
+# as in the first round
+eco_reroute::legalize
+utl::info FLW 961 "ECO round $round: [eco_reroute::destroy_touched] nets rerouted."
+eco_reroute::route $::env(REPORTS_DIR)/5_2_eco${round}_drc.rpt $::env(REPORTS_DIR)/5_2_eco${round}_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -121,7 +121,8 @@ Closed:
 - The timing ECO runs as the route stage's last step, in four rounds
   (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_round.tcl`, with
   `flow/clock_sinks.tcl`, `flow/sram_skew.tcl`, `flow/leaf_skew.tcl`,
-  `flow/slew_repair.tcl` and `flow/eco_guides.tcl`); its stops on
+  `flow/slew_repair.tcl`, `flow/eco_guides.tcl` and
+  `flow/eco_reroute.tcl`); its stops on
   GRT-0029, DRT-0509, DRT-1010, DRT-0352 and ORD-2008 were each traced and
   fixed (run record `route_band`). The first round reads the extraction
   of the detailed route, moves registers more than 400 um from their tap
