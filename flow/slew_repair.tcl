@@ -151,6 +151,14 @@ namespace eval slew_repair {
     utl::info FLW 991 "Slew: $sized drivers sized; [llength [lsort -unique $largest]] nets over [format %.2f $target] ns at their largest driver."
   }
 
+  # Cells put on a pin, where the legalizer finds them the nearest free site
+  proc to_pin {insts x y} {
+    foreach inst $insts {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+
   # Read-data buffers: the first buffer of each bank's read-data net that
   # lies more than a distance (um) from the pin goes to the pin, where the
   # legalizer puts it in the nearest free site of the pin's buffer strip.
@@ -185,12 +193,7 @@ namespace eval slew_repair {
         lassign [$buffer getLocation] x y
         set far [expr {abs($x - $px) + abs($y - $py)}]
         if {$far <= $distance * $micron} { continue }
-        $buffer setLocation $px $py
-        $buffer setPlacementStatus PLACED
-        foreach diode $diodes {
-          $diode setLocation $px $py
-          $diode setPlacementStatus PLACED
-        }
+        to_pin [list $buffer {*}$diodes] $px $py
         incr moved
         utl::info FLW 992 [format "Read data: %s %.0f um from %s/%s, moved to the pin." [name $buffer] \
           [expr {$far / double($micron)}] [name $sram] [[$iterm getMTerm] getName]]
@@ -244,12 +247,7 @@ namespace eval slew_repair {
           }
         }
         if {$shared} { continue }
-        $tie setLocation $px $py
-        $tie setPlacementStatus PLACED
-        foreach diode $diodes {
-          $diode setLocation $px $py
-          $diode setPlacementStatus PLACED
-        }
+        to_pin [list $tie {*}$diodes] $px $py
         incr moved
         utl::info FLW 1004 [format "Tie: %s %.0f um from %s/%s, moved to the pin." [name $tie] \
           [expr {$far / double($micron)}] [name $sram] [[$iterm getMTerm] getName]]
