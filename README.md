@@ -18,10 +18,12 @@ south row face a central band of logic, with NW and SE turned at the
 northwest and southeast corners. It shows the metal layers and the banks'
 outlines, drawn by `make picture`.
 
-**Status: the layout is signed off (`SIGNOFF PASS pelite_bpc`), with two
-of the project's own targets missed. Release 1.0 is not made.** The
-signed-off layout is the seventh pass of run `route_band` with the ECO
-rounds: the flow of commit 40f5da5 (a partial placement blockage at 80%
+**Status: the sign-off command passes on the best layout (`SIGNOFF PASS
+pelite_bpc`), but the design is not signed off, because two of the
+specification's targets that the project's own scripts check are missed
+(the `clk_smp` insertion delay and skew, and utilization). Release 1.0 is
+not made.** The best layout is the seventh pass of run `route_band` with
+the ECO rounds: the flow of commit 40f5da5 (a partial placement blockage at 80%
 over the band's routing hotspot, global routing stopped after 10
 congestion passes) through detailed routing, then the timing ECO of commit
 5c8b695 in four rounds (`flow/eco.tcl`, `flow/eco_round.tcl`; run record
@@ -98,8 +100,8 @@ Closed:
   freeze.
 - Review findings F1 to F5 of the floorplan change, each with its check
   (design review table).
-- Sign-off of the band layout: `SIGNOFF PASS pelite_bpc` on the seventh
-  pass with the ECO rounds (`signoff run --record` at commit 5c8b695; run
+- The sign-off command on the band layout: `SIGNOFF PASS pelite_bpc` on
+  the seventh pass with the ECO rounds (`signoff run --record` at commit 5c8b695; run
   record `route_band`, ECO rounds on the fifth slew ECO variant): lock,
   routing, antennas, DRC, LVS and parasitics; setup and hold in both modes
   at ss, tt and ff (+0.172 ns of setup at ss, +0.059 ns of hold at ff in
@@ -147,7 +149,7 @@ Closed:
   overwritten before any output sees it (design review M2).
 - The SRAM view's antenna figures come from the kit's own macro netlist.
 - The hand-off scripts (`make handoff`, `make hold-report`, `make
-  port-latency`, `make handoff-check`), run on the signed-off layout
+  port-latency`, `make handoff-check`), run on the best layout
   (route_band, seventh pass with the ECO rounds, at commit 79e96f6).
   Its figures fill the integration notes, the hold report and the port
   latency table in `doc/`.
@@ -156,7 +158,7 @@ Open:
 
 - The `clk_smp` insertion and skew targets (own clock-target script):
   2.987 to 4.633 ns at ss (skew 1.646 ns) and skew 0.948 ns at tt on the
-  signed-off layout, against 3.5 ns and 0.6 ns; met at ff. The tree stage
+  best layout, against 3.5 ns and 0.6 ns; met at ff. The tree stage
   gives each gated branch one clkbuf_16 on a 1.8 to 2.4 mm net from the
   clock's corner and runs trunk nets along detours (run record
   `route_band`); the ECO's second round put a repeater on those nets to
@@ -165,10 +167,10 @@ Open:
   missed at ss (6.180, 5.040, 4.509 and 4.232 ns on the third, fourth,
   sixth and seventh passes), so the item stands in `signoff/pending` with
   its figures. The sign-off's own clock checks (clock slew, port skew) pass.
-- Utilization on the signed-off layout is 51.5% against 46 +/- 2% (the
+- Utilization on the best layout is 51.5% against 46 +/- 2% (the
   repair, hold and ECO buffers and diodes added after placement; 44.7%
   without the buffers added in placement).
-- The signed-off layout was built by stages across checkouts (run record
+- The best layout was built by stages across checkouts (run record
   `route_band`): the route stage of commit 5c8b695 has not been run from
   an empty build folder, so a rebuild from a clean checkout has not yet
   shown that it gives the same layout at 8 threads. The first and fourth
@@ -197,15 +199,16 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not made. The layout is signed off (`SIGNOFF PASS` at
-commit 5c8b695), but a release run (`make signoff` in a clean clone with
+Release 1.0 is not made. The sign-off command passes on the best layout
+(`SIGNOFF PASS` at commit 5c8b695), but two of the specification's targets
+are missed (open items above), and a release run (`make signoff` in a clean clone with
 an empty build folder) has not been made of it: the last one (run record
 `release_1_0`) built the flow inputs of commit 3342a26 in 3 hours 50
 minutes to its sign-off and repeated the working run's figures to the last
 digit (`SIGNOFF OPEN`, with slack, clocks, electrical and record open),
 and the route stage has since grown by the ECO's four rounds (about 95
 minutes). `signoff run signoff/pelite_bpc.toml --release`, run on the
-signed-off layout in the checkout's build folder at commit 79e96f6 (its own
+best layout in the checkout's build folder at commit 79e96f6 (its own
 output folder), ended in `SIGNOFF PASS pelite_bpc: 30 passed; not
 applicable: frozen, rebuilt, levels, faults`, so the release bars hold on
 this layout. Earlier release runs, of commits 606cb8e and
