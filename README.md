@@ -40,7 +40,9 @@ flow of commit 40f5da5 through detailed routing, the four ECO rounds ran
 in scratch checkouts from that same routed database at 8 threads with the
 scripts committed in 5c8b695, and their result was copied into the build
 folder. `make` at commit 5c8b695 and later runs those rounds as its route
-stage; a rebuild from a clean checkout has not been run at that commit.
+stage, and `make route` in a fresh clone of commit 5cb1246 gave the same
+routed database from the same detailed route (identical DEF); the stages
+before it have not been rerun from an empty build folder.
 The own scripts pass scan shift and four-state, and miss the `clk_smp`
 insertion and skew targets at ss and tt (4.633 ns, skew 1.646 ns at ss)
 and utilization (51.5%); those two items stand in `signoff/pending` and
@@ -170,16 +172,15 @@ Open:
 - Utilization on the best layout is 51.5% against 46 +/- 2% (the
   repair, hold and ECO buffers and diodes added after placement; 44.7%
   without the buffers added in placement).
-- The best layout was built by stages across checkouts (run record
-  `route_band`): the route stage of commit 5c8b695 has not been run from
-  an empty build folder, so a rebuild from a clean checkout has not yet
-  shown that it gives the same layout at 8 threads. The first and fourth
-  rounds ran the code committed in 5c8b695; the second and third ran an
-  earlier version of `flow/eco_round.tcl` and `flow/slew_repair.tcl`
-  without the fourth round's steps (tie cells, the 400 um repeater
-  length), which do not act in those rounds. The second round's session
-  ended with a Tcl error after writing its database, because its script
-  was edited while it ran.
+- The stages through detailed routing of the best layout have not been
+  rerun from an empty build folder since the seventh pass was built, so a
+  rebuild from a clean checkout has not shown the whole layout again. The
+  route stage has: `make route` in a fresh clone of commit 5cb1246, from
+  the seventh pass's routed database, reran the four ECO rounds at 8
+  threads in 92 minutes and gave a DEF identical to the best layout's,
+  and its sign-off ended in `SIGNOFF PASS` (run record `route_band`). The
+  shared reroute procedures of commits b3bf23e and 3a4762f gave identical
+  DEFs for the first and fourth rounds.
 - The ECO's estimates of its own edits stray from the extraction after
   the reroute by up to 0.2 ns of setup (a second round without clock
   stages read +0.12 ns before its reroute and -0.067 ns after it), so the
