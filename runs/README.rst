@@ -321,7 +321,20 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - router 0 after the ECO's reroute; sign-off routing, DRC and LVS pass
      - 440,912 (sign-off cell area)
 
-   * - release_1_0
+   * - release_1_0, release 1.0
+     - clean clone, flow of 0120b9f, sign-off configuration of 0115dc7
+     - ``make signoff`` through GDS (3 h 33 min), sign-off (SIGNOFF PASS,
+       29 passed) and own checks (clock targets fail, utilization open)
+     - as route_band, seventh pass, ECO rounds, to the second ECO round;
+       a few wires differ after it
+     - +0.172 signed off (func, ss)
+     - 0 signed off
+     - +0.283 / +0.117 / +0.070 func, +0.059 shift at ff, signed off
+     - 212 (3D)
+     - router 0 after each ECO round; sign-off routing, DRC and LVS pass
+     - 441,109 (sign-off cell area)
+
+   * - release_1_0, fourth pass
      - clean clone, flow inputs of 3342a26, sign-off configuration of
        d9e7e6e
      - ``make signoff`` through GDS, sign-off and own checks, 3 h 50 min

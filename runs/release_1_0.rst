@@ -1,5 +1,124 @@
-Release run, band layout
-========================
+Release runs, band layout
+=========================
+
+Release 1.0: seventh pass with the ECO rounds
+---------------------------------------------
+
+``make signoff`` was run in a clean clone of commit 0120b9f with an empty
+build folder (8 threads for the flow, ``-j 8`` for the sign-off). Before
+its sign-off the clone was fast-forwarded to commit 0115dc7, which adds the
+utilization row to ``signoff/pending`` and changes no flow input. Every
+stage therefore ran the flow of commit 0120b9f, which is the flow of the
+best layout (run ``route_band``, seventh pass with the ECO rounds), and the
+sign-off and own checks read the configuration of commit 0115dc7. The run
+took 4 h 10 min from start to the end of its own checks. A CI run at low
+priority ran beside it during its first ten minutes, and two ECO reruns
+(below), ``signoff run --release`` and the hand-off ran beside its own
+checks.
+
+.. list-table:: Stages (end times, start 22:27)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis, floorplan
+     - 22:30
+     - 38,656 cells
+   * - placement
+     - 22:37
+     - utilization 47.0%
+   * - clock tree
+     - 22:39
+     -
+   * - global route and repair
+     - 22:43
+     - 3D overflow 212 after 10 congestion passes
+   * - detailed route and antenna rounds
+     - 00:30
+     - 0 violations, 2,631,515 um of wire
+   * - ECO round 1
+     - 01:26
+     - 0 violations after the reroute and each antenna round (28 and 2 nets)
+   * - ECO rounds 2, 3 and 4
+     - 01:44, 01:54, 01:59
+     - 984, 78 and 51 nets rerouted, 0 violations after each
+   * - fill, GDS
+     - 02:01
+     -
+   * - sign-off
+     - 02:13
+     - ``SIGNOFF PASS pelite_bpc: 29 passed``
+   * - own checks
+     - 02:38
+     - below
+
+Up to the end of the ECO's first round, every stage repeated the working
+run: the DEF of the detailed route before the ECO is identical to the best
+layout's, but for the name of one net, which Yosys derives from the path
+of the checkout's RTL file, and the first round's log lines match. The
+second round's edits matched too (984 nets rerouted), but its detailed
+route parted from the working run's in the 50% step of its sixth router
+iteration (96 violations against 97), and ended with 27 violations after
+an iteration where the working run had 28, then 0 in both. The later
+rounds made the same edits. The final layout therefore differs from the
+best layout in a few rerouted wires (2,645,042 um against 2,645,114 um of
+wire at sign-off).
+
+The second round was run again, with the scripts of commit 0115dc7 at 8
+threads, from the first-round database of the working run (the
+release's first round had printed the same log lines). Its log and its DEF repeat the working run's
+second round exactly, 97 violations at that step included, so the
+refactored round scripts are not the cause. The release's own first-round
+database was not kept, so whether the router or an unseen difference in
+that database made the release's second round part is not settled.
+
+The verdict line::
+
+   SIGNOFF PASS pelite_bpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone that stands alone. The record check
+compared the run's figures to ``runs/signoff.csv`` of the best layout and
+passed. Setup slack (+0.172 / +2.398 / +3.284 ns at ss / tt / ff), hold
+slack in func mode and at ss and tt in shift mode, cell area, clock slew
+and port skew equal the best layout's to the digit. Hold in shift mode at
+ff is +0.059165 ns against +0.059194 ns. ``signoff run --release`` on the
+same layout (own output folder) ended in the same verdict line. In the
+working checkout the same command had also run the lock check on the best
+layout (30 passed).
+
+.. list-table:: Own checks of the release run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``check-scan``)
+     - PASS, 1,247 shift cycles at 40 ns through eight chains
+   * - four-state (``check-fourstate``)
+     - PASS
+   * - clock targets (``check-clock``)
+     - FAIL, as on the best layout: ``clk_smp`` 2.987 to 4.633 ns at ss
+       (skew 1.646 ns) and skew 0.948 ns at tt, met at ff; 3.845 ns on
+       the tree's database; hold buffers 733 cells, 1.66%
+   * - floorplan (``check-floorplan``)
+     - no failures, utilization open (51.5%, listed in
+       ``signoff/pending``)
+   * - proofs (``check-proofs``)
+     - PASS: M1 in 5 min 52 s and M2 in 15 min 9 s of abc pdr, beside
+       the two ECO reruns below
+
+``make signoff`` ended with status 2, because the clock-target check
+fails. ``make handoff`` and ``make handoff-check`` were then run in the
+same clone. The hand-off took 7 min 4 s, and its check read the sign-off's
+worst slack back at ss and ff in both modes (setup +0.172 and +3.284 ns,
+hold +0.070 and +0.059 ns at ff in func and shift). Its hold report is
+the working run's to the digit. Its port latency table differs from the
+working run's in one figure, the late latency of ``scan_in`` in
+functional mode at tt (2.062 ns against 2.061 ns, in the row of the port
+group and in that of ``scan_in[3]``).
+
+First release run: fourth pass
+------------------------------
 
 ``make signoff`` was run in a clean clone of the repository with an empty
 build folder (8 threads for the flow, ``-j 8`` for the sign-off), beside

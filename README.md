@@ -18,14 +18,24 @@ south row face a central band of logic, with NW and SE turned at the
 northwest and southeast corners. It shows the metal layers and the banks'
 outlines, drawn by `make picture`.
 
-**Status: the sign-off command passes on the best layout (`SIGNOFF PASS
-pelite_bpc`), but the design is not signed off, because two of the
-specification's targets that the project's own scripts check are missed
-(the `clk_smp` insertion delay and skew, and utilization). Release 1.0 is
-not made.** The best layout is the seventh pass of run `route_band` with
-the ECO rounds: the flow of commit 40f5da5 (a partial placement blockage at 80%
-over the band's routing hotspot, global routing stopped after 10
-congestion passes) through detailed routing, then the timing ECO of commit
+**Status: release 1.0 is made from a clean checkout, and the sign-off
+command passes on it (`SIGNOFF PASS pelite_bpc`), but the design is not
+signed off, because two of the specification's targets that the project's
+own scripts check are missed (the `clk_smp` insertion delay and skew, and
+utilization).** `make signoff` in a clean clone of commit 0120b9f, with
+an empty build folder, built the layout from the RTL to GDS in 3 hours
+33 minutes and ended its sign-off in `SIGNOFF PASS pelite_bpc: 29
+passed` (run record `release_1_0`, sign-off configuration of commit
+0115dc7). That layout is release 1.0. It is the best layout of run
+`route_band` built again: every stage through the ECO's first round
+repeated it, and the second round's router took a slightly different
+course on a few wires, with the same timing and electrical figures to
+the digits given below.
+
+The best layout, whose figures fill the table below, is the seventh pass
+of run `route_band` with the ECO rounds: the flow of commit 40f5da5 (a
+partial placement blockage at 80% over the band's routing hotspot, global
+routing stopped after 10 congestion passes) through detailed routing, then the timing ECO of commit
 5c8b695 in four rounds (`flow/eco.tcl`, `flow/eco_round.tcl`; run record
 `route_band`, ECO rounds on the fifth slew ECO variant), fill and GDS. Its
 `signoff run --record` at commit 5c8b695 ended in `SIGNOFF PASS
@@ -41,14 +51,15 @@ in scratch checkouts from that same routed database at 8 threads with the
 scripts committed in 5c8b695, and their result was copied into the build
 folder. `make` at commit 5c8b695 and later runs those rounds as its route
 stage, and `make route` in a fresh clone of commit 5cb1246 gave the same
-routed database from the same detailed route (identical DEF); the stages
-before it have not been rerun from an empty build folder.
+routed database from the same detailed route (identical DEF), and the
+release run rebuilt every stage from an empty build folder.
 The own scripts pass scan shift and four-state, and miss the `clk_smp`
 insertion and skew targets at ss and tt (4.633 ns, skew 1.646 ns at ss)
 and utilization (51.5%); those two items stand in `signoff/pending` and
-below. The hand-off views (`make handoff`), the integration notes, the
-hold report and the port latency table in `doc/` come from this layout;
-`make handoff-check` reads the views back with the sign-off's worst slack.
+below. The integration notes come from this layout, and the hand-off
+views (`make handoff`), the hold report and the port latency table in
+`doc/` from release 1.0; `make handoff-check` reads the views back with
+the sign-off's worst slack.
 `signoff/pending` lists every open item with its figure and cause. Figures
 name their run; the run table (`runs/README.rst`) gives each run's commit.
 
@@ -57,7 +68,7 @@ name their run; the run table (`runs/README.rst`) gives each run's commit.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | die area <= 3.50 mm2, width/height 1.98 to 2.02 | 2639.94 x 1319.20 um, 3.483 mm2, 2.001:1 | place_band |
-| Utilization outside macros and halos | 46% | 51.5% on the final layout (44.7% without the buffers added in placement); missed; 50.5% on the clock-edit ECO | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
+| Utilization outside macros and halos | 46% | 51.5% on the final layout (44.7% without the buffers added in placement), 47.0% placed; missed, listed in `signoff/pending`; 50.5% on the clock-edit ECO; 51.5% on release 1.0 | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Nets across any north-south cut | under about 70% of the band's tracks | 57% at most (976 nets at x = 1,000 um) | place_band |
 | Global route | no overflow | 3D overflow 363 after 50 passes, route_band, fourth pass; 99 with all met3 and met4 tracks, fifth pass; 200 with the hotspot blockage, sixth pass; 212 after 10 passes, seventh pass; nearly all on the south banks' data edges; missed, the detailed route is the test | route_band, fourth to seventh pass |
 | Detailed route | no violations | 0 after pass 28 and after each of three antenna rounds; 0 after the ECO's first reroute (pass 32) and its two antenna rounds (28 and 2 nets), and after each later round's reroute and antenna rounds (7, 1 and 0 nets) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
@@ -84,14 +95,20 @@ name their run; the run table (`runs/README.rst`) gives each run's commit.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20; both survivors shown unable to change an output | mutants check, commit e0fb1a5 |
 | Bench on the synthesized and final netlists | passes | passes (gatesim, 24 items) | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
 | Scan shift through every chain | passes | passed, 8 chains of 834 to 991 flops, 1,247 shift cycles at 40 ns, on the final netlist | route_band, seventh pass, ECO rounds (sign-off at 5c8b695) |
-| Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in 6 min 0 s | release_1_0 |
-| Proof that the packer's first-step room test never decides outside a flush (mutant M2) | passes | PASS, abc pdr in 10 min 30 s (1 h 10 min beside two route runs at commit cb3ab32) | release_1_0 |
+| Proof that the zero-fill flag needs no reset (mutant M1) | passes | PASS, abc pdr in 5 min 52 s | release_1_0 |
+| Proof that the packer's first-step room test never decides outside a flush (mutant M2) | passes | PASS, abc pdr in 15 min 9 s beside two ECO reruns (10 min 30 s in the first release run) | release_1_0 |
 | Four-state run after reset | no unknown control output | passed | check-fourstate on the RTL, beside route_band's checks |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.0: `make signoff` from a clean checkout of commit 0120b9f
+  with an empty build folder rebuilt the layout and ended in `SIGNOFF
+  PASS pelite_bpc` (29 passed), and `signoff run --release` on it passes
+  too (run record `release_1_0`). Its hand-off views were built and read
+  back in the release run's clone, and its hold report and port latency
+  table are in `doc/`.
 - The specification, interface and integration notes and the design review
   table (`doc/`), the reference model and its vectors, the RTL at three
   lanes, frozen at commit 0781f91 (specification, section RTL freeze), and
@@ -172,15 +189,18 @@ Open:
 - Utilization on the best layout is 51.5% against 46 +/- 2% (the
   repair, hold and ECO buffers and diodes added after placement; 44.7%
   without the buffers added in placement).
-- The stages through detailed routing of the best layout have not been
-  rerun from an empty build folder since the seventh pass was built, so a
-  rebuild from a clean checkout has not shown the whole layout again. The
-  route stage has: `make route` in a fresh clone of commit 5cb1246, from
-  the seventh pass's routed database, reran the four ECO rounds at 8
-  threads in 92 minutes and gave a DEF identical to the best layout's,
-  and its sign-off ended in `SIGNOFF PASS` (run record `route_band`). The
-  shared reroute procedures of commits b3bf23e and 3a4762f gave identical
-  DEFs for the first and fourth rounds.
+- The flow does not repeat exactly from the ECO's second round on. In
+  the release run every stage through the first round repeated the best
+  layout (identical DEF before the ECO, identical logs), but the second
+  round's detailed route parted from the working run's in its sixth
+  iteration (96 violations against 97), so a few wires of release 1.0
+  differ from the best layout's (2,645,042 um of wire at sign-off
+  against 2,645,114 um), with the same setup, hold, slew and clock
+  figures. A rerun of the second round from the working run's first-round
+  database, with the release's scripts, repeated the working run's round
+  exactly (identical DEF), so the scripts are not the cause; whether the
+  router or an unseen difference in the release's first-round database
+  is, has not been settled.
 - The ECO's estimates of its own edits stray from the extraction after
   the reroute by up to 0.2 ns of setup (a second round without clock
   stages read +0.12 ns before its reroute and -0.067 ns after it), so the
@@ -200,30 +220,39 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not made. The sign-off command passes on the best layout
-(`SIGNOFF PASS` at commit 5c8b695), but two of the specification's targets
-are missed (open items above), and a release run (`make signoff` in a clean clone with
-an empty build folder) has not been made of it: the last one (run record
-`release_1_0`) built the flow inputs of commit 3342a26 in 3 hours 50
-minutes to its sign-off and repeated the working run's figures to the last
-digit (`SIGNOFF OPEN`, with slack, clocks, electrical and record open),
-and the route stage has since grown by the ECO's four rounds (about 95
-minutes). `signoff run signoff/pelite_bpc.toml --release`, run on the
-best layout in the checkout's build folder at commit 79e96f6 (its own
-output folder), ended in `SIGNOFF PASS pelite_bpc: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`, so the release bars hold on
-this layout. Earlier release runs, of commits 606cb8e and
-7b94199, stopped in their routing stages on errors since fixed.
+Release 1.0 is the layout that `make signoff` built in a clean clone of
+commit 0120b9f with an empty build folder (run record `release_1_0`),
+fast-forwarded to commit 0115dc7, which changes only the pending list,
+before its sign-off. The design is not signed off: the sign-off command
+passes on it, but the `clk_smp` insertion and skew targets and the
+utilization target are missed, and both stand in `signoff/pending` with
+their figures and causes. The run took 4 hours 10 minutes to the end of
+its own checks:
+
+| Check | Result |
+|---|---|
+| `signoff run -j 8` | `SIGNOFF PASS pelite_bpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`; record compared |
+| `signoff run --release` (own output folder) | `SIGNOFF PASS pelite_bpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` |
+| scan shift | PASS, 1,247 cycles at 40 ns through eight chains |
+| four-state | PASS |
+| clock targets | FAIL: `clk_smp` 2.987 to 4.633 ns at ss, skew 1.646 ns at ss and 0.948 ns at tt |
+| floorplan | no failures, utilization open (51.5%) |
+| proofs of mutants M1 and M2 | PASS |
+
+`make signoff` ends with status 2, because the clock-target check fails.
+The earlier release run of commit 3342a26 (the fourth pass) ended in
+`SIGNOFF OPEN`, and those of commits 606cb8e and 7b94199 stopped in their
+routing stages on errors since fixed.
 
 The hand-off views (`make handoff`: GDS, abstract LEF, both netlists, the
 sign-off SPEF of each corner, and stand-alone SDC and a timing model for
 each mode and corner) are built from the final database and the sign-off
-parasitics of the same layout. Those of run `route_band`, seventh pass
-with the ECO rounds (`make handoff` at commit 79e96f6 on that
-layout's database and sign-off extraction), fill the integration notes,
-the hold report and the port latency table in `doc/`, and `make
-handoff-check` reads them back into OpenSTA with the sign-off's worst
-slack at ss and ff.
+parasitics of the same layout. Those of release 1.0 were built in the
+release run's clone at commit 0115dc7, and `make handoff-check` read them
+back into OpenSTA with the sign-off's worst slack at ss and ff. The hold
+report and the port latency table in `doc/` are that run's, and the
+integration notes' figures, taken from run `route_band` (seventh pass,
+ECO rounds), equal them.
 
 ## Tools
 
