@@ -191,7 +191,8 @@ Open:
   without the buffers added in placement).
 - The flow does not repeat exactly from the ECO's second round on. In
   the release run every stage through the first round repeated the best
-  layout (identical DEF before the ECO, identical logs), but the second
+  layout (a DEF before the ECO identical but for the name of one net,
+  which Yosys takes from the checkout's path, and identical logs), but the second
   round's detailed route parted from the working run's in its sixth
   iteration (96 violations against 97), so a few wires of release 1.0
   differ from the best layout's (2,645,042 um of wire at sign-off
