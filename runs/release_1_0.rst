@@ -65,13 +65,24 @@ rounds made the same edits. The final layout therefore differs from the
 best layout in a few rerouted wires (2,645,042 um against 2,645,114 um of
 wire at sign-off).
 
-The second round was run again, with the scripts of commit 0115dc7 at 8
-threads, from the first-round database of the working run (the
-release's first round had printed the same log lines). Its log and its DEF repeat the working run's
-second round exactly, 97 violations at that step included, so the
-refactored round scripts are not the cause. The release's own first-round
-database was not kept, so whether the router or an unseen difference in
-that database made the release's second round part is not settled.
+The second round was then run twice again, with the scripts of commit
+0115dc7 at 8 threads, in scratch checkouts:
+
+- from the first-round database of the working run. Its log and its DEF
+  repeat the working run's second round exactly, 97 violations at that
+  step included, so the refactored round scripts are not the cause.
+- after the first round run again on the release's own database before
+  the ECO. That first round's DEF equals the working run's (but for the
+  one net name), and its second round printed 97 violations at that step
+  again, as the working run had.
+
+The working run's second round was built twice before (its scratch
+checkout and the rerun of the route stage in a clone of commit 5cb1246),
+so the router took the release's course once in five runs of that round,
+each from a first round that printed the same log lines (the release's
+own first-round database was not kept). The detailed router does not repeat exactly here at
+a fixed thread count, and a rebuild can differ from the best layout in a
+few wires after that round.
 
 The verdict line::
 

@@ -197,11 +197,11 @@ Open:
   iteration (96 violations against 97), so a few wires of release 1.0
   differ from the best layout's (2,645,042 um of wire at sign-off
   against 2,645,114 um), with the same setup, hold, slew and clock
-  figures. A rerun of the second round from the working run's first-round
-  database, with the release's scripts, repeated the working run's round
-  exactly (identical DEF), so the scripts are not the cause; whether the
-  router or an unseen difference in the release's first-round database
-  is, has not been settled.
+  figures. Two reruns of the second round at 8 threads, one from the
+  working run's first-round database and one after a first round run
+  again on the release's own routed database (whose DEF equals the
+  working run's), repeated the working run's round, so the router parted
+  once in five runs of that round, not on a difference in its input.
 - The ECO's estimates of its own edits stray from the extraction after
   the reroute by up to 0.2 ns of setup (a second round without clock
   stages read +0.12 ns before its reroute and -0.067 ns after it), so the
