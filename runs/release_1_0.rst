@@ -73,8 +73,8 @@ The second round was then run twice again, with the scripts of commit
   step included, so the refactored round scripts are not the cause.
 - after the first round run again on the release's own database before
   the ECO. That first round's DEF equals the working run's (but for the
-  one net name), and its second round printed 97 violations at that step
-  again, as the working run had.
+  one net name), and its second round's log and DEF equal the working
+  run's second round, 97 violations at that step included.
 
 The working run's second round was built twice before (its scratch
 checkout and the rerun of the route stage in a clone of commit 5cb1246),
