@@ -233,7 +233,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/final.done
 	@status=0; \
 	signoff run signoff/pelite_bpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-fourstate check-clock check-floorplan check-proofs \
+	$(MAKE) --no-print-directory -k check-scan check-fourstate check-race check-clock check-floorplan check-proofs \
 	  CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -17,6 +17,7 @@
     "rtl/pelite_read_rotator.v",
     "rtl/pelite_read_sequencer.v",
     "rtl/pelite_reset_sync.v",
+    "rtl/pelite_reset_sync_edge.v",
     "rtl/pelite_sign_magnitude.v",
     "rtl/pelite_sram_bank.v",
     "rtl/pelite_step_control.v",

@@ -30,6 +30,7 @@ module pelite_bpc #(
   wire clock_smp;
   wire clock_lnk;
   wire reset_smp_n;
+  wire port_reset_smp_n;
   wire reset_lnk_n;
 
   pelite_clock_select u_clock_select_smp (
@@ -46,11 +47,15 @@ module pelite_bpc #(
     .muxed_clock (clock_lnk)
   );
 
-  pelite_reset_sync u_reset_sync_smp (
+  // rst_smp_n clears the smp side at a clk_smp edge, because the FIFO's write
+  // pointer and entries are outside it and must stay whole; s_axis_tready
+  // falls at once.
+  pelite_reset_sync_edge u_reset_sync_smp (
     .clock          (clock_smp),
     .reset_n        (rst_smp_n),
     .test_mode      (test_mode),
-    .synced_reset_n (reset_smp_n)
+    .synced_reset_n (reset_smp_n),
+    .port_reset_n   (port_reset_smp_n)
   );
 
   pelite_reset_sync u_reset_sync_lnk (
@@ -105,6 +110,7 @@ module pelite_bpc #(
   pelite_ingest u_ingest (
     .clock           (clock_smp),
     .reset_n         (reset_smp_n),
+    .ready_reset_n   (port_reset_smp_n),
     .flush           (flush),
     .flush_next      (flush_next),
     .s_axis_tvalid   (s_axis_tvalid),

@@ -7,6 +7,7 @@
 module pelite_ingest (
   input          clock,
   input          reset_n,
+  input          ready_reset_n,
   input          flush,
   input          flush_next,
 
@@ -95,13 +96,20 @@ module pelite_ingest (
   wire input_valid_next = ready || (input_valid && held_valid && !consume);
   wire ready_next = !flush_next && !filling_next && !(held_valid_next && input_valid_next);
 
+  // s_axis_tready falls as soon as rst_smp_n is asserted, and the rest of the
+  // ingest is cleared at the clock edge that takes the reset.
+  always @(posedge clock or negedge ready_reset_n) begin
+    if (!ready_reset_n)
+      ready <= 1'b0;
+    else
+      ready <= ready_next;
+  end
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       input_valid <= 1'b0;
       input_user <= 3'd0;
-      ready <= 1'b0;
     end else begin
-      ready <= ready_next;
       if (ready) begin
         input_valid <= s_axis_tvalid;
         input_user <= s_axis_tuser;

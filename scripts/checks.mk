@@ -3,7 +3,7 @@
 CHECKS := build/checks
 CHECK_RESULTS := build/flow/results/sky130hd/pelite_bpc/base
 
-.PHONY: check-scan check-fourstate check-clock check-proofs
+.PHONY: check-scan check-fourstate check-race check-clock check-proofs
 
 # Scan shift on the latest database that holds the chains
 SCAN_ODB ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/4_cts.odb $(CHECK_RESULTS)/3_place.odb))
@@ -19,6 +19,10 @@ check-scan:
 # Four-state simulation of the RTL
 check-fourstate:
 	scripts/fourstate.sh rtl $(CHECKS)/fourstate
+
+# Reset race testbench on the RTL, over ten seeds (about 20 s)
+check-race:
+	scripts/reset_race.sh $(CHECKS)/reset_race
 
 # Clock targets on the clock-tree database, and on the final one once it exists
 CLOCK_ODBS ?= $(wildcard $(CHECK_RESULTS)/4_cts.odb $(CHECK_RESULTS)/6_final.odb)

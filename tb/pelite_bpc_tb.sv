@@ -10,10 +10,13 @@ module pelite_bpc_tb;
   localparam int READY_STRETCHES = 2;
   localparam int READY_LOW = 3;
 
-  // After rst_smp_n the link side may go on sending for five clk_lnk edges
-  // while it synchronizes the flush request. After that only the held beat
-  // and the aborted trailer may follow.
-  localparam int SETTLE_EDGES = 5;
+  // After rst_smp_n the smp side takes the reset at the second or third
+  // clk_smp edge, at most four clk_lnk edges later, and the framer sees the
+  // flush request at the second or third clk_lnk edge after that. The link
+  // side can therefore go on sending for seven clk_lnk edges, and two more are
+  // allowed as margin. After that only the held beat and the aborted trailer
+  // may follow.
+  localparam int SETTLE_EDGES = 9;
 
   logic clk_smp = 0;
   logic clk_lnk = 0;
@@ -73,6 +76,12 @@ module pelite_bpc_tb;
   int lnk_cycle = 0;
   bit checks_armed = 0;
   bit failed = 0;
+
+  // A testbench around this one can take over a run (reset_race) after the
+  // start, with the scoreboard, traffic and resets of this one.
+  bit outer_run = 0;
+  bit outer_run_taken = 0;
+  bit outer_run_done = 0;
 
   function automatic void fail(string message);
     if (failed)
@@ -1494,6 +1503,13 @@ module pelite_bpc_tb;
       "reset_smp": run_reset_smp();
       "reset_lnk": run_reset_lnk();
       "reset_both": run_reset_both();
+      "reset_race": begin
+        outer_run = 1;
+        #(1.0);
+        if (!outer_run_taken)
+          fail("test reset_race runs only in the reset race testbench");
+        wait (outer_run_done);
+      end
       "vectors": void'(queue_vectors());
       "credit": queue_credit();
       "test_mode": run_test_mode();

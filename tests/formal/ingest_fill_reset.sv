@@ -2,6 +2,7 @@
 module ingest_fill_reset (
   input          clock,
   input          reset_n,
+  input          ready_reset_n,
   input          flush_pending,
   input          flush_next,
   input          scan_enable,
@@ -11,6 +12,9 @@ module ingest_fill_reset (
   input  [4:0]   rows_released,
   input          queue_full
 );
+
+  // The reset of s_axis_tready asserts ahead of the logic's reset in the
+  // design. Here it is a free input of its own, shared by both copies.
 
   // The output FIFO's flush register, set by the same reset. Its next value is
   // left free, so every behaviour of the handshakes is covered.
@@ -43,6 +47,7 @@ module ingest_fill_reset (
   pelite_ingest u_ingest_a (
     .clock           (clock),
     .reset_n         (reset_n),
+    .ready_reset_n   (ready_reset_n),
     .flush           (flush),
     .flush_next      (flush_next),
     .s_axis_tvalid   (s_axis_tvalid),
@@ -100,6 +105,7 @@ module ingest_fill_reset (
   pelite_ingest_unreset u_ingest_b (
     .clock           (clock),
     .reset_n         (reset_n),
+    .ready_reset_n   (ready_reset_n),
     .flush           (flush),
     .flush_next      (flush_next),
     .s_axis_tvalid   (s_axis_tvalid),
