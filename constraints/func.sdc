@@ -7,7 +7,8 @@ set clock_inputs [get_ports {clk_smp clk_lnk scan_clk}]
 
 # clk_smp
 # The falling edge sits at 55% of the period, the latest the specification
-# allows, so the SRAM read data gets the longest low phase (5.625 ns).
+# allows, so the SRAM read data, which leaves on the falling edge, gets the
+# shortest low phase allowed (5.625 ns), its worst case.
 create_clock -name clk_smp -period 12.5 -waveform {0 6.875} [get_ports clk_smp]
 set_clock_uncertainty -setup 0.375 [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
@@ -35,9 +36,21 @@ set_load 0.020 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its own delays carry twice the margin.
+# The SRAM has a typical view only (1.80 V, 25 C), read at every corner, so
+# its own delays carry twice the margin, and at ss, 1.60 V and 100 C more:
+# there they are taken as 2.1 times the typical, the largest slow-down from
+# tt to ss of the kit's cells on a clocked path or an NMOS stack (a flop's
+# clock to output 1.79 to 1.95, nand2_1 falling 1.90 to 2.08, at 0.01 to
+# 0.05 pF), times the 1.05 of every cell: 2.2. The ss corner is known by its
+# cell library, so a session with ss and ff loaded together (the flow's)
+# takes 2.2 on both, which costs only setup at ff.
+if {[llength [get_libs -quiet sky130_fd_sc_hd__ss_100C_1v60]]} {
+  set sram_late_derate 2.2
+} else {
+  set sram_late_derate 1.10
+}
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late $sram_late_derate [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # West stream (clk_smp)
 set outside [at_mean_arrival clk_smp]

@@ -30,9 +30,21 @@ set_load 0.020 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its own delays carry twice the margin.
+# The SRAM has a typical view only (1.80 V, 25 C), read at every corner, so
+# its own delays carry twice the margin, and at ss, 1.60 V and 100 C more:
+# there they are taken as 2.1 times the typical, the largest slow-down from
+# tt to ss of the kit's cells on a clocked path or an NMOS stack (a flop's
+# clock to output 1.79 to 1.95, nand2_1 falling 1.90 to 2.08, at 0.01 to
+# 0.05 pF), times the 1.05 of every cell: 2.2. The ss corner is known by its
+# cell library, so a session with ss and ff loaded together (the flow's)
+# takes 2.2 on both, which costs only setup at ff.
+if {[llength [get_libs -quiet sky130_fd_sc_hd__ss_100C_1v60]]} {
+  set sram_late_derate 2.2
+} else {
+  set sram_late_derate 1.10
+}
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late $sram_late_derate [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Scan ports (scan_clk)
 set outside [at_mean_arrival scan_clk]

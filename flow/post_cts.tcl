@@ -50,42 +50,53 @@ proc mean {values} {
 }
 
 # SRAM leaves
-# Each bank's clk0 leaf is chosen so that the pin lands with the registers of
-# its slice, neither before nor after them: of the clock buffers and clock
-# delay buffers, the one whose clk0 arrival at ss is nearest the slice's
-# mean register arrival stays. A clkbuf_4 on the one pin came 0.06 to
-# 0.55 ns early.
+# Each bank's clk0 leaf is chosen so that the pin leads the registers that
+# read it, without widening the tree's spread: of the clock buffers and
+# clock delay buffers, the one whose clk0 arrival at ss is nearest the
+# earliest register arrival of the whole tree, and not before it, stays
+# (the earliest of them if all come before). A clkbuf_16 was 3 to 6 ps
+# earlier than a clkbuf_8 and did not fit the leaf's place. The read data
+# leaves on the falling edge at clk0 and has only the low phase to the
+# block buffer, whose gated registers are among the latest, so every
+# picosecond of lead is read time; the SRAM inputs gain the same on hold.
 set_case_analysis 0 [get_ports test_mode]
-set slice_means {}
+set earliest ""
+set slice 0
 foreach nets $::clock_smp_slices {
   set times {}
   foreach name $nets {
     lappend times {*}[lmap iterm [clock_sinks [$block findNet $name]] {arrival $iterm}]
   }
-  lappend slice_means [mean $times]
-  utl::info FLW 948 [format "slice %d: %d clock pins, mean %.3f ns, latest %.3f ns at ss" \
-    [expr {[llength $slice_means] - 1}] [llength $times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  set first [tcl::mathfunc::min {*}$times]
+  if {$earliest eq "" || $first < $earliest} {
+    set earliest $first
+  }
+  utl::info FLW 948 [format "slice %d: %d clock pins, earliest %.3f ns, mean %.3f ns, latest %.3f ns at ss" \
+    $slice [llength $times] $first [mean $times] [tcl::mathfunc::max {*}$times]]
+  incr slice
 }
 foreach leaf $::clock_smp_sram_leaves {
   lassign $leaf bank_name driver_name slice
   set driver [$block findInst $driver_name]
   set clock_pin [[$block findInst $bank_name] findITerm clk0]
-  set target [lindex $slice_means $slice]
   set best ""
   set tried {}
-  foreach size {clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+  foreach size {clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
     $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
     set time [arrival $clock_pin]
     lappend tried [format "%s %.3f" $size $time]
-    if {$best eq "" || abs($time - $target) < $best_error} {
+    # a score that puts every arrival at or after the earliest register
+    # ahead of every one before it
+    set score [expr {$time >= $earliest ? $time - $earliest : 1000.0 + $earliest - $time}]
+    if {$best eq "" || $score < $best_score} {
       set best $size
-      set best_error [expr {abs($time - $target)}]
+      set best_score $score
       set best_time $time
     }
   }
   $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
-  utl::info FLW 949 [format "%s clk0: %s leaf, %.3f ns against %.3f ns for slice %d at ss (tried %s)" \
-    $bank_name $best $best_time $target $slice [join $tried ", "]]
+  utl::info FLW 949 [format "%s clk0: %s leaf, %.3f ns against the earliest register's %.3f ns at ss (slice %d; tried %s)" \
+    $bank_name $best $best_time $earliest $slice [join $tried ", "]]
 }
 unset_case_analysis [get_ports test_mode]
 

@@ -330,6 +330,38 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1r
 }
 puts ""
 
+# SRAM read path
+# From clk0 through dout0 and the read rotator to the block buffer, in the
+# low phase of clk_smp. The access rests on the typical view, taken at ss at
+# the constraints' SRAM derate, so the figure is an estimate at every
+# corner. Setup is a target at ss alone.
+set dout_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] \
+               -filter "direction == output"] {
+  if {[string match {dout0\[*} [get_property $pin lib_pin_name]]} {
+    lappend dout_pins $pin
+  }
+}
+if {[llength $dout_pins] != 256} {
+  utl::error CHK 215 "Found [llength $dout_pins] SRAM dout0 pins, not 256."
+}
+set read_paths [find_timing_paths -through $dout_pins -path_delay max -group_path_count 1 -sort_by_slack]
+if {![llength $read_paths]} {
+  utl::error CHK 216 "No setup check runs through the SRAM dout0 pins."
+}
+set read_path [lindex $read_paths 0]
+set read_slack [get_property $read_path slack]
+set read_end [get_full_name [get_property $read_path endpoint]]
+set read_start [get_full_name [get_property $read_path startpoint]]
+if {[string match ss_* $corner]} {
+  set read_status [expr {$read_slack >= 0 ? "pass" : "FAIL"}]
+} else {
+  set read_status estimate
+}
+puts [format "SRAM read path, setup: %s ns (est.) from %s to %s" [ns $read_slack] $read_start $read_end]
+record sram_read_setup_slack_ns $read_start [ns $read_slack] 0 $read_status "estimate; to $read_end"
+puts ""
+
 # Port registers
 set port_groups {s_axis_tvalid s_axis_tdata s_axis_tuser s_axis_tready m_axis_tvalid m_axis_tdata m_axis_tlast m_axis_tready}
 if {$mode eq "shift"} {
