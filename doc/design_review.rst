@@ -127,10 +127,15 @@ tree change (section Clock tree change) were reviewed that way.
      - The write pointer and the entries are outside ``rst_smp_n`` and are
        cleared inside the handshake, after the link side stops reading.
        Each pointer change comes a cycle before its handshake edge, within
-       the 8 ns bound.
-     - reset_smp and reset_both runs. A zero-delay simulation cannot show
-       the race itself, so the order also rests on the 8 ns bound in the
-       constraints.
+       the 8 ns bound. ``rst_smp_n`` clears the smp side just after a
+       ``clk_smp`` edge, so its assertion cannot reach the pointer or an
+       entry through the cleared flush, request and packer registers just
+       before an edge (``s_axis_tready`` alone falls at once).
+     - reset_smp and reset_both runs; the reset_race run, which lets each
+       register outside the reset take its old or new input at the edge
+       after an assertion between edges and lets the link see the pointer
+       a ``clk_lnk`` edge before the request. It failed on the RTL that
+       asserted the reset at once.
    * - C3
      - The workload passed a coder slower than the link, because eight
        records hide a lag of about 115 cycles.
@@ -351,8 +356,12 @@ measured, and its routed layout is not yet. The clock-target script is
        fewer than the flops on the same tap, and leads them by 0.55 to
        0.63 ns at ss.
      - medium
-     - Each ``clk0`` leaf hangs on a first-level driver of its slice, sized
-       to match a 16-pin buffer leaf within about 0.05 ns at ss and ff.
+     - Each ``clk0`` leaf hangs on a first-level driver of its slice. It
+       was first sized to match its slice's mean register arrival within
+       about 0.05 ns at ss; once the read path was timed with the access
+       at ss taken at 2.2 times the typical view, it is sized to land at
+       the earliest register arrival of the tree, and not before it, so
+       that ``clk0`` leads the block buffer within the registers' spread.
      - run balanced_tree: the post-tree script puts each bank's ``clk0``
        within 0.048 ns of its slice's mean register arrival at ss (flow
        estimate, lines FLW-0949), and the clock-target script reads SRAM

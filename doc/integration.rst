@@ -425,11 +425,16 @@ No view covers scan capture (``test_mode`` high with ``scan_en`` low).
 Resets
 ------
 
-``rst_smp_n`` and ``rst_lnk_n`` are asynchronous and active low. Each is
-asserted at once and released through a two-flop synchronizer in its own
-domain, and each clears only its own domain. The other domain learns of it
+``rst_smp_n`` and ``rst_lnk_n`` are asynchronous and active low, and each
+is released through a two-flop synchronizer in its own domain and clears
+only its own domain. ``rst_lnk_n`` is asserted at once. ``rst_smp_n`` drops
+``s_axis_tready`` at once and reaches the rest of its domain through the
+same two flops, at the second or third ``clk_smp`` edge, so that the FIFO
+write pointer and entries, which it does not clear, always see whole
+cycles; ``clk_smp`` must run while it is asserted. The other domain learns of it
 as a flush request, and the two sides then complete a handshake on their
-own within 20 cycles of the slower clock after the release, plus the time
+own within 20 cycles of the slower clock after the release, or after the
+later release when both resets overlap, plus the time
 the link takes to accept a pending word and the aborted trailer.
 
 .. list-table::
@@ -644,10 +649,11 @@ Known limits
   they were written from and must be written again after any change to it.
 - No timing view covers scan capture.
 - When ``rst_lnk_n`` is asserted just as the handshake after ``rst_smp_n``
-  ends, ``s_axis_tready`` can be high for one ``clk_smp`` cycle between the
-  two flushes. Nothing is lost (Pelite-BPC interface, section When requests
-  meet), but the chip must not rely on ``s_axis_tready`` staying low
-  through both resets.
+  ends, ``s_axis_tready`` can be high for up to three ``clk_smp`` cycles
+  between the two flushes. Beats taken then follow the ``rst_lnk_n`` rule
+  (Pelite-BPC interface, sections Resets and When requests meet), so the
+  chip must not rely on ``s_axis_tready`` staying low through both
+  resets.
 - The RTL from commit c0b293c on replaces the ``clk_smp`` root mux with a
   NAND pair, so a layout built from it will have new clock latencies, port
   constraints and timing views. Release 1.0 has the mux.

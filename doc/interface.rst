@@ -122,6 +122,8 @@ One input beat carries one time step: eight 16-bit two's-complement
 samples, channel ``k`` in ``s_axis_tdata[16k+15:16k]``. ``s_axis_tuser``
 bit 0 is the first flag, bit 1 the last flag and bit 2 marks a
 configuration beat. The block can take a beat in every cycle.
+Sustained, it reads a block in at most ten cycles, so input without the
+pauses of two shots an average is held once the ring is full.
 
 ``s_axis_tready`` is low only in these cases:
 
@@ -296,7 +298,8 @@ also when it is the record's last block.
      - a first flag came at a beat ``i > 0``, beat ``L - 1`` included
    * - 2
      - ``unterminated``
-     - beat ``L - 1`` had no last flag
+     - a sample beat ``L - 1`` came without a last flag (a filled beat
+       sets nothing)
    * - 3
      - ``dropped``
      - sample beats were dropped while the ingest waited for this
@@ -350,6 +353,9 @@ Resets
 
 ``rst_smp_n`` and ``rst_lnk_n`` are asynchronous and active low. Each
 clears only its own domain and reaches the other as a flush request.
+``rst_lnk_n`` clears its domain at once. ``rst_smp_n`` drops
+``s_axis_tready`` at once and clears the rest of its domain at a
+``clk_smp`` edge, so ``clk_smp`` must run while it is asserted.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -365,7 +371,8 @@ clears only its own domain and reaches the other as a flush request.
      - the two-flop reset synchronizer and the output register
 
 The handshakes then complete on their own within 20 cycles of the slower
-clock after the release, plus the time the link takes to accept a pending
+clock after the release, or after the later release when both resets
+overlap, plus the time the link takes to accept a pending
 beat and the aborted trailer. At power-up both resets must be asserted,
 because the FIFO pointers and entries are cleared only through the
 handshakes.
@@ -377,11 +384,15 @@ accepts a transfer while the logic behind it is in reset.
 After ``rst_smp_n`` the ports show this:
 
 - A word that ``m_axis`` is offering stays until it is taken.
-- The framer sees the flush request at the second or third ``clk_lnk``
-  edge after ``rst_smp_n`` is asserted. Until then it takes words from the
-  FIFO as usual, so up to three more words can reach the port, and they
+- ``s_axis_tready`` falls at once. The rest of the smp side takes the
+  reset at the second or third ``clk_smp`` edge after ``rst_smp_n`` is
+  asserted, and the FIFO words written up to that edge are whole words of
+  their frames. The framer sees the flush request at the second or third
+  ``clk_lnk`` edge after that edge. Until then it takes words from the
+  FIFO as usual, so up to seven more words can reach the port, and they
   may open a frame.
-- If a frame is open, an aborted trailer follows. The rest of the FIFO is
+- If a frame is open at the port (its header sent and its trailer not), an
+  aborted trailer follows. The rest of the FIFO is
   dropped, so the frames still waiting in it never appear.
 - ``s_axis_tready`` rises once the handshake is complete. The settings
   and the record number are back at their reset values, so the next frame
@@ -438,7 +449,9 @@ When requests meet
    * - a first flag at beat ``i > 0`` against the open record
      - The beat waits in the holding register while the open record is
        filled with zeros and closed as ``cut``. It then starts the next
-       record as beat 0.
+       record as beat 0. Beats are handled in the order they were
+       accepted, so a configuration beat taken behind the held beat
+       applies from the record after it.
    * - a full ring against the input
      - ``s_axis_tready`` is low until the row that the next beat needs is
        free. Nothing is lost.
@@ -465,10 +478,9 @@ When requests meet
    * - ``rst_lnk_n`` asserted just as the handshake after ``rst_smp_n``
        ends
      - The two flushes can run one after the other, because the request
-       and the acknowledge cross in separate synchronizers.
-       ``s_axis_tready`` can then be high for one cycle between them. A
-       beat taken in that cycle waits in the input register and is handled
-       after the second flush, so the first frame is still record 0.
+       and the acknowledge cross in separate synchronizers, and
+       ``s_axis_tready`` can be high for up to three cycles between them.
+       Beats taken then follow the ``rst_lnk_n`` rule of section Resets.
 
 Example
 -------

@@ -109,9 +109,11 @@ bank ``(c + p) mod 8`` at address ``64 c + 4 r + (p >> 3)``.
 
 Because space comes back a row at a time, short records that follow a long
 one start in rows that it has already freed, instead of waiting for a whole
-half. A record costs ``L / 2`` write cycles and ``L / 2`` read cycles, so at
-the full input rate the free cycles between writes are exactly enough for
-one block every eight cycles.
+half. A record costs ``L / 2`` write cycles and ``L / 2`` read cycles. A
+block's reads start only once the block buffer is free, so while writes
+take every other cycle a block is read in ten cycles. The ring takes up
+the difference during a record, and with two shots an average the reads
+finish long before the next record.
 
 Coding
 ------
@@ -281,9 +283,12 @@ on every block in every simulation:
   registered by the SRAMs.
 
 With an empty pipeline the header reaches the FIFO 7 cycles after that
-edge. The credit must not cost throughput. At worst-case data the coder
-keeps the FIFO ahead of the link, which then sets the pace at 15.4 cycles
-a block.
+edge. The credit costs no throughput inside a record, but each frame's
+start leaves the link idle for up to five cycles, because the next record
+is read only once its descriptor is taken after the previous trailer.
+With worst-case data and the link behind, the pace is then 15.4 cycles a
+block plus that idle. At ``n = 1`` this is exactly the two-shot rate, so a
+backlog left by a link stall is worked off only in pauses of the input.
 
 .. list-table:: Rates
    :header-rows: 1
@@ -333,10 +338,14 @@ hold check.
 Resets and flush
 ----------------
 
-``rst_smp_n`` and ``rst_lnk_n`` are asynchronous, active low, asserted at
-once and released through a two-flop reset synchronizer in their own
-domain. In test mode the synchronizer is bypassed. Each reset clears only
-its own domain's logic and its own port flops. What the ports show during
+``rst_smp_n`` and ``rst_lnk_n`` are asynchronous and active low, and each
+is released through a two-flop reset synchronizer in its own domain. In
+test mode the synchronizers are bypassed. Each reset clears only its own
+domain's logic and its own port flops. ``rst_lnk_n`` is asserted at once.
+``rst_smp_n`` is asserted at once only on the ``s_axis_tready`` flop. The
+rest of the smp side takes it through the synchronizer's two flops, which
+have no reset of their own, so it is asserted just after a ``clk_smp``
+edge (``rtl/pelite_reset_sync_edge.v``). What the ports show during
 and after each reset, and each reset's minimum length, are given in the
 Pelite-BPC interface, section Resets.
 
@@ -344,7 +353,18 @@ The FIFO write pointer and the FIFO entries are not cleared by
 ``rst_smp_n``. If the pointer fell to zero at the reset, the link side
 could see the new pointer before the flush request and read a stale entry.
 They are cleared inside the flush handshake instead, after the link side
-has stopped reading.
+has stopped reading. Their inputs come through logic from registers that
+the reset clears (the flush and request flops, the packer), so an
+assertion between two edges could reach them just before an edge: the
+pointer could then advance over an entry that is not written, or an entry
+could take a half-cleared word, and the link side could read it before
+the request. Asserted just after an edge, the reset gives every register
+outside it a whole cycle, and a word written at that edge or earlier is
+whole. The same holds for every other register that ``rst_smp_n`` leaves
+uncleared, none of which has to keep its state across the reset. On the
+link side nothing has to survive ``rst_lnk_n``, since the framer restarts
+and the smp side drops the FIFO's contents, so that reset stays
+asynchronous.
 
 A reset of one domain reaches the other only as a flush request through a
 synchronizer.
@@ -442,8 +462,8 @@ budgets. The setup time of a flop at ss is taken as 0.3 ns (est.).
      - Budget
      - What has to fit
    * - SRAM read, from the falling edge to the block buffer
-     - 5.625 - 0.58 (access, est.) - 0.375 - 0.3 = 4.4 ns (est.), less
-       any lead of the block buffer's clock over the far banks' ``clk0``
+     - 5.625 - 1.16 (access, est.) - 0.375 - 0.3 = 3.8 ns (est.), plus
+       the lead of the far banks' ``clk0`` over the block buffer's clock
      - the ``dout0`` buffers in the pin-buffer rows, about 1.4 to 1.5 mm
        of buffered wire from the farthest bank to the block buffer in the
        middle of the band (est.), and the 8:1 read rotator
@@ -474,17 +494,25 @@ budgets. The setup time of a flop at ss is taken as 0.3 ns (est.).
 
 The read path has only the low phase of ``clk_smp``, 12.5 x 0.45 =
 5.625 ns with the clock high for 55% of the period (see Clocks and modes).
-The access time is the typical Liberty's largest
-figure, 0.529 ns, plus 10% because the macro has no slow-corner model.
+The macro has a typical view only (1.80 V, 25 C). Its access at ss is
+taken as the typical Liberty's largest figure, 0.529 ns, times 2.2: the
+kit's cells slow down from tt to ss, 1.60 V, 100 C by 1.79 to 1.95 for a
+flop's clock to output and by up to 2.08 for a two-high NMOS stack
+(``nand2_1`` falling), at 0.01 to 0.05 pF, and the access is a clocked
+path through such a stack, so 2.1, times the 1.05 of on-chip variation
+that every cell carries. The constraints derate the macro's own delays by
+2.2 at ss and by 1.10 at tt and ff, and by 0.90 for hold at every corner.
+Every read-path figure rests on this factor and is an estimate.
 
 The block buffer sits in the middle of the band, where the read rotator
 gathers all eight banks. The farthest ``dout0`` pins are those of NW, N3
 and S1, at the corners of the bank array, and each of them is about 1.4 to
 1.5 mm of wire from the block buffer (est.). That wire must be buffered.
 The budget is counted from the far bank's ``clk0``, so a block-buffer
-clock that arrives earlier than that ``clk0`` takes its lead off the 4.4 ns
-(design review finding F4). The clock tree must therefore not let it lead
-(see Clock trees).
+clock that arrives earlier than that ``clk0`` takes its lead off the 3.8 ns
+(design review finding F4), and a ``clk0`` that leads the block buffer adds
+its lead. The clock tree therefore puts every ``clk0`` at the early end of
+the registers' arrivals (see Clock trees).
 
 ``s_axis_tready`` and every ``m_axis`` output come from a flop, and the
 ready inputs reach only enables, so no port path passes through the logic.
@@ -556,12 +584,12 @@ insertion delay.
      - eight ``clkinv_16``
      - one for each slice of the band
    * - first level
-     - ten ``clkinv_8`` on each tap
+     - twelve ``clkinv_8`` on each tap
      - at the centre of their share of the slice's leaves
    * - leaves
      - ``clkbuf_16`` for up to 16 free registers within 100 µm, a copy of
        the clock gate (``sdlclkp_4``) for up to 8 gated registers within
-       60 µm, and one leaf for each bank's ``clk0``
+       50 µm, and one leaf for each bank's ``clk0``
      - at the centre of their registers
 
 Every register is six inversions and one leaf from the root. The band is
@@ -577,9 +605,11 @@ Each bank's ``clk0`` has a leaf of its own on the first-level driver
 nearest the pin, beside the register nearest the pin, because the pins
 face keep-outs. After the tree, the post-tree script chooses that leaf among
 the clock buffers and clock delay buffers so that ``clk0`` lands nearest
-the mean arrival of its slice's registers at ss. The bank then neither
-leads nor trails the registers around it, which keeps the read budget
-(see Timing budgets) and the hold margin at the SRAM inputs. Every ``clk0``
+the earliest register arrival of the whole tree at ss, and not before it.
+The bank then leads the block buffer, whose gated registers are among the
+latest, which adds to the read budget (see Timing budgets) and to the hold
+margin at the SRAM inputs, and the tree's spread stays that of its
+registers. Every ``clk0``
 pin is on its bank's control edge, about 41 µm from the data edge: in the
 control channel west of N1 to N3 and east of S1 to S3, near the east end of
 NW's south edge and near the west end of SE's north edge, the last two
@@ -1060,10 +1090,28 @@ the FIFO's assertions sit inside ```ifndef SYNTHESIS`` and synthesis
 removes the coder's check logic, which drives no output. In those runs a
 fault is caught only by the testbench's own checks.
 
-The workload's activity also gives the power figure. A zero-delay
-simulation cannot show the race that the FIFO write pointer rule avoids
-after ``rst_smp_n``, so that rule rests on the 8 ns bound in the
-constraints as well as on the reset runs.
+The workload's activity also gives the power figure.
+
+A zero-delay simulation cannot show the race that the reset and the FIFO
+write pointer rule avoid after ``rst_smp_n``, so a testbench of its own,
+``tb/pelite_bpc_race_tb.sv`` (``make check-race``, ten seeds), wraps the
+bench and models it. At a ``clk_smp`` edge less than 1 ns after the
+smp side's reset falls, the write pointer, its Gray copy and every entry's
+clock gate and contents take their inputs from before or after the fall
+(the pointers advanced with the entry unwritten, the entry written from
+the cleared packer, or bit by bit), and the flush request reaches the
+link's synchronizer 6 to 8 ns late while the Gray pointer goes at once.
+Forty resets land 0.15 to 0.85 ns before edges that write headers, data
+and trailers, and the bench's scoreboard judges the output. It reaches
+inside the design, so it runs outside the sign-off's bench, on the RTL
+only. It fails on the RTL that asserted the reset at once (every seed, a
+stale word at a frame start) and passes on the RTL since, where the reset
+falls just after an edge and the window never opens. That the reset's
+tree meets its recovery and removal checks is the timing analysis's to
+show. It does not model the ``s_axis_tready`` flop's own clear against
+the ingest, a late pointer, skew on the acknowledge or read-pointer
+crossings, or metastability. The 8 ns bound in the constraints still
+orders the handshake edges.
 
 Sign-off judges coverage and mutants with its own bars, mutants from the
 first landing whose testbench passes and coverage from RTL freeze on. Our
@@ -1129,7 +1177,7 @@ the Pelite-BPC design review (the spine's routing capacity) was the one
 open fault that might have called for one. The band floorplan closed it
 without an RTL change (run place_band).
 
-One change has been made since. At commit c0b293c the ``clk_smp`` clock
+Two changes have been made since. At commit c0b293c the ``clk_smp`` clock
 select became a NAND pair (``rtl/pelite_clock_select.v``), for findings C1
 and C3 of the Pelite-BPC design review, section Clock tree change: the
 port then has one load, and the select's rising and falling edges are
@@ -1137,6 +1185,19 @@ alike at the SRAM clock pins. The testbench's twelve runs, coverage and the
 mutant check were run again on that commit and gave the figures above, and
 a proof (``tests/formal/clock_select_function.sby``) shows the new select
 equal to the old mux's function.
+
+At commit 3be7d31 ``rst_smp_n`` clears the smp side just after a
+``clk_smp`` edge instead of at once (``rtl/pelite_reset_sync_edge.v``),
+with only ``s_axis_tready`` cleared at once, for a failing case: an
+assertion just before an edge could reach the FIFO write pointer and
+entries, which the reset leaves uncleared, through the cleared flush,
+request and packer registers, and put a stale or half-cleared word on
+``m_axis`` (see Resets and flush). The reset race testbench
+(``tb/pelite_bpc_race_tb.sv``, ``make check-race``) models that race and
+fails on the RTL before the change. The testbench's runs, coverage and the
+mutant check were run again on this commit and gave the figures above
+(run record reset_edge). Equivalence is checked on the final netlist of
+its layout, which is not made yet.
 
 The final outline is the die of the band floorplan: 2,639.94 x
 1,319.20 µm (2.001:1, 3.483 mm²), with a core of 2,619.70 x 1,297.44 µm.

@@ -334,6 +334,18 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - router 0 after each ECO round; sign-off routing, DRC and LVS pass
      - 441,109 (sign-off cell area)
 
+   * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)
+     - 1e7de53 (RTL 3be7d31)
+     - global route; detailed route running at this record
+     - 47.0% utilization placed
+     - -0.10 after global routing (flow estimate); SRAM read path -0.099
+       (est.)
+     - -0.78
+     - repaired at global routing (4 buffers)
+     - 92 (3D)
+     - not run
+     -
+
    * - balanced_tree, t6 (balanced clk_smp tree, NAND-pair root)
      - ff16575 (RTL c0b293c)
      - detailed route and two antenna rounds (0 violations, 0 nets over
@@ -421,7 +433,8 @@ sign-off), place_slices (placement by sample slices, rejected), place_band
 band, with the tree-stage trials), route_band (global and detailed routing
 on the band, the ECO rounds and the sign-off of the best layout),
 release_1_0 (the release runs), balanced_tree (the balanced clk_smp
-tree and its route) and placement_buffers (the buffers that
+tree and its route), reset_edge (the reset on a clock edge and the SRAM
+read path at ss) and placement_buffers (the buffers that
 placement adds, by the nets they drive). The History of the band layout
 keeps how the best layout and release 1.0 were built, every figure that
 each target has reached, and the closed and open items with their causes.

@@ -17,9 +17,14 @@ gating.
 **The design is not signed off.** The sign-off command passes on the best
 layout (route_band, commit 5c8b695) and on release 1.0 (`make signoff` in
 a clean clone of commit 0120b9f), but that layout misses the `clk_smp`
-insertion and skew targets of our own scripts. Its tree is now replaced
-by a balanced tree (run balanced_tree, commit ff16575), routed but not
-yet through its ECO and sign-off. The misses stand in `signoff/pending`.
+insertion and skew targets of our own scripts, and it was built from RTL
+whose `rst_smp_n` could put a stale FIFO word on `m_axis` and timed the
+SRAM read path with an access too short for ss. The RTL is mended (commit
+3be7d31), the read path is now timed with the access at ss taken at 2.2
+times the typical view (commit 1e7de53), and a new layout of both on the
+balanced tree (run reset_edge) is routed to the global route and in
+detailed routing; its ECO and sign-off are not made yet. The misses stand
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,9 +36,10 @@ seventh pass with the ECO rounds. SRAM figures rest on the typical view
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 29 passed | route_band; release_1_0 | 5c8b695; 0120b9f |
 | Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | route_band | 5c8b695 |
-| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (51.5% on the final layout of route_band, reported) | balanced_tree; route_band | c0b293c; 5c8b695 |
+| Utilization, placed design | 46 ± 2% | 47.0%, held in CI (51.5% on the final layout of route_band, reported) | reset_edge; route_band | 3be7d31; 5c8b695 |
 | Routing, antennas, DRC, LVS | clean | clean | route_band | 5c8b695 |
-| Setup, func, ss / tt / ff | ≥ 0 | +0.172 / +2.398 / +3.284 ns | route_band | 5c8b695 |
+| Setup, func, ss / tt / ff | ≥ 0 | +0.172 / +2.398 / +3.284 ns, with the SRAM at 1.10 × typical at ss | route_band | 5c8b695 |
+| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | -0.099 ns (est.) on the global route, not yet routed | reset_edge | 1e7de53 |
 | Hold, func, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.070 ns | route_band | 5c8b695 |
 | Hold, shift, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.059 ns | route_band | 5c8b695 |
 | Slew, capacitance | no pin over | none over at any corner | route_band | 5c8b695 |
@@ -61,20 +67,26 @@ seventh pass with the ECO rounds. SRAM figures rest on the typical view
 
 ## Closed and open
 
-**Closed.** The RTL, frozen at commit 0781f91 and changed once since for
-the NAND-pair clock select (commit c0b293c), passes its testbench, coverage,
-mutant check and proofs, and the band floorplan routes. The placed design
-meets the utilization target. Every check of the sign-off command
-passes on the best layout and on release 1.0, whose hand-off views are
-built and read back.
+**Closed.** The RTL, frozen at commit 0781f91 and changed since for the
+NAND-pair clock select (commit c0b293c) and for the reset of the smp side
+on a clock edge (commit 3be7d31), passes its testbench, coverage, the
+reset race testbench (`make check-race`, which fails on the RTL before
+3be7d31), the four-state simulation and the ingest proof. The band
+floorplan routes. The placed design meets the utilization target (47.0%,
+run reset_edge). Every check of the sign-off command passes on the best
+layout and on release 1.0, whose hand-off views are built and read back.
 
-**Open.** The balanced `clk_smp` tree missed the tree-stage limit of
-3.2 ns in three attempts. Routed, before the ECO, it meets 0.6 ns of skew
-at every corner and misses 3.5 ns at ss by 0.14 ns, and one gate copy's
-edge at tt is 0.154 ns against 150 ps. Its ECO, sign-off and release 1.1
-are not made yet. The best signed-off layout is still route_band's. The
-detailed router does not always repeat after the ECO's second round. Run
-record balanced_tree and the History of the band layout give the details.
+**Open.** Run reset_edge, the layout of commits 3be7d31 and 1e7de53, is
+in detailed routing; its ECO, final layout and sign-off are not made, so
+no layout yet shows the mended reset or the read path met with the access
+at ss taken at 2.2 times the typical view. On its global route the read
+path reads -0.099 ns at ss (est.) and `clk_smp` 3.043 to 3.522 ns (skew
+0.479 ns). The best signed-off layout is still route_band's, with the old
+RTL and the old SRAM derate. The balanced tree missed the tree-stage
+limit of 3.2 ns in three attempts (run balanced_tree). The detailed router
+does not always repeat after the ECO's second round. Run records
+reset_edge and balanced_tree and the History of the band layout give the
+details.
 
 ## Building and testing
 
@@ -84,14 +96,14 @@ The test command, which CI runs through `.ci/run`:
 bash .ci/run
 ```
 
-It runs the model's unit tests, then `signoff run signoff/pelite_bpc.toml
+It runs the model's unit tests and the reset race testbench, then `signoff run signoff/pelite_bpc.toml
 --only lock,design,bench,coverage,mutants` beside `make place` and `make
 check-floorplan`, then `make early`.
 
 Stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 (with the ECO rounds) and `final`. `make signoff` builds everything to GDS
 and runs the sign-off command and our checks (`check-scan`,
-`check-fourstate`, `check-clock`, `check-floorplan`, `check-proofs`).
+`check-fourstate`, `check-race`, `check-clock`, `check-floorplan`, `check-proofs`).
 `make handoff` writes the views into `build/handoff/`. `build/` is never
 committed.
 
