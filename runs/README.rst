@@ -336,14 +336,15 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
 
    * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)
      - 1e7de53 (RTL 3be7d31)
-     - global route; detailed route running at this record
+     - detailed route, 46 violations after 39 iterations when the session
+       stopped it
      - 47.0% utilization placed
      - -0.10 after global routing (flow estimate); SRAM read path -0.099
        (est.)
      - -0.78
      - repaired at global routing (4 buffers)
      - 92 (3D)
-     - not run
+     - router 46 after iteration 38, not finished
      -
 
    * - balanced_tree, t6 (balanced clk_smp tree, NAND-pair root)

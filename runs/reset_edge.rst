@@ -94,3 +94,32 @@ the choice is among ``clkbuf_8`` and smaller.
 Global route: overflow 92 (met2 77), against 105 in run balanced_tree;
 1,644, 335 and 89 diodes in three antenna rounds, 9 nets left for the
 detailed router.
+
+Detailed route
+--------------
+
+``make build/flow/stamps/drt.done`` (8 threads) started at 16:01 on the
+global route above. The violation counts after iterations 0 to 38 were
+62,022, 47,768, 43,947, 20,085, 10,115, 6,770, 5,009, 4,221, 3,261, 2,643,
+1,434, 1,097, 957, 831, 806, 645, 432, 693, 362, 253, 194, 185, 173, 173,
+152, 152, 152, 150, 129, 117, 117, 101, 100, 100, 81, 48, 46, 46 and 46
+(20:19), 39 iterations in 4 h 18 min, against 30 iterations to 0 in 1 h 50
+min in run balanced_tree; a CI run at low priority shared the machine from
+16:23 to 16:39. The route had not ended when this record was written, and
+it stops with the session, so its antenna rounds, the ECO, the final layout
+and the sign-off are still to run.
+
+Read path on the global route
+-----------------------------
+
+The latest read path on the global route (-0.099 ns at ss, est.) starts at
+bank 3's ``clk0`` at 3.318 ns, behind a ``clkbuf_2`` leaf on a first-level
+``clkinv_8`` with 23 loads (0.551 ns, slew 0.446 ns); the post-tree
+script had estimated that pin at 3.106 ns. The capturing register, quarter
+0 of the block buffer, is clocked at 2.843 ns through tap 1, so there
+``clk0`` trails by 0.475 ns instead of leading. Its data path ends in an
+``a21oi_1`` (0.585 ns, slew 0.631 ns) and a ``buf_2`` that drives the same
+bit of all four quarters (0.653 ns). The ECO's sizing can take most of the
+last two; a ``clk0`` leaf on a first-level driver of its own, with the
+choice judged on the router's guides, is the tree-stage change that would
+give the lead that the post-tree script intended.

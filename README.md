@@ -22,8 +22,9 @@ whose `rst_smp_n` could put a stale FIFO word on `m_axis` and timed the
 SRAM read path with an access too short for ss. The RTL is mended (commit
 3be7d31), the read path is now timed with the access at ss taken at 2.2
 times the typical view (commit 1e7de53), and a new layout of both on the
-balanced tree (run reset_edge) is routed to the global route and in
-detailed routing; its ECO and sign-off are not made yet. The misses stand
+balanced tree (run reset_edge) reached 46 violations after 39
+iterations of detailed routing, which stopped unfinished; its ECO and
+sign-off are not made yet. The misses stand
 in `signoff/pending`.
 
 ## Targets and results
@@ -76,8 +77,8 @@ floorplan routes. The placed design meets the utilization target (47.0%,
 run reset_edge). Every check of the sign-off command passes on the best
 layout and on release 1.0, whose hand-off views are built and read back.
 
-**Open.** Run reset_edge, the layout of commits 3be7d31 and 1e7de53, is
-in detailed routing; its ECO, final layout and sign-off are not made, so
+**Open.** Run reset_edge, the layout of commits 3be7d31 and 1e7de53,
+stopped in detailed routing at 46 violations; its ECO, final layout and sign-off are not made, so
 no layout yet shows the mended reset or the read path met with the access
 at ss taken at 2.2 times the typical view. On its global route the read
 path reads -0.099 ns at ss (est.) and `clk_smp` 3.043 to 3.522 ns (skew
