@@ -63,6 +63,7 @@ CTS_INPUTS = flow/config.mk flow/backend.mk flow/cts.mk flow/cts.tcl flow/post_c
 	flow/tie_padding.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
 DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl flow/pin_escape.tcl
+ANTENNA_INPUTS = flow/config.mk flow/route.mk flow/pin_escape.tcl flow/antenna_rounds.tcl
 ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco_extract.tcl flow/eco.tcl flow/tie_padding.tcl \
 	flow/pin_escape.tcl flow/slew_repair.tcl flow/eco_guides.tcl flow/eco_round.tcl flow/eco_reroute.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
@@ -73,6 +74,7 @@ $(STAMPS)/place.sum: INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sum: INPUTS = $(CTS_INPUTS)
 $(STAMPS)/grt.sum: INPUTS = $(GRT_INPUTS)
 $(STAMPS)/drt.sum: INPUTS = $(DRT_INPUTS)
+$(STAMPS)/antenna.sum: INPUTS = $(ANTENNA_INPUTS)
 $(STAMPS)/route.sum: INPUTS = $(ECO_INPUTS)
 $(STAMPS)/final.sum: INPUTS = $(FINAL_INPUTS)
 
@@ -110,10 +112,20 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing and its antenna rounds, kept apart from the timing ECO so
-# that the ECO can run again on the same routed database
+# Detailed routing, then its antenna rounds as a step of their own, each
+# writing its database, so that a stopped run starts again from the last one
+# written; both kept apart from the timing ECO so that the ECO can run again
+# on the same routed database. The detailed router runs at DRT_CORES threads
+# (the result repeats at a fixed count): it took over four hours at 8 on run
+# reset_edge, and nothing else of the flow runs beside it.
+DRT_CORES = 12
 $(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route SKIP_ANTENNA_REPAIR_POST_DRT=1 NUM_CORES=$(DRT_CORES)
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
+
+$(STAMPS)/antenna.done: $(STAMPS)/drt.done $(STAMPS)/antenna.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=5_2_antenna NUM_CORES=$(DRT_CORES)
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb
 	touch $@
 
@@ -122,7 +134,7 @@ $(STAMPS)/drt.done: $(STAMPS)/grt.done $(STAMPS)/drt.sum
 # then the later rounds (ECO_ROUNDS), each on the extraction of the round
 # before.
 ECO_ROUNDS = 2 3 4
-$(STAMPS)/route.done: $(STAMPS)/drt.done $(STAMPS)/route.sum
+$(STAMPS)/route.done: $(STAMPS)/antenna.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_SPEF=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco

@@ -356,7 +356,9 @@ measured, and its routed layout is not yet. The clock-target script is
        fewer than the flops on the same tap, and leads them by 0.55 to
        0.63 ns at ss.
      - medium
-     - Each ``clk0`` leaf hangs on a first-level driver of its slice. It
+     - Each ``clk0`` leaf hangs on a first-level driver of its own on
+       the tap nearest the bank (on a shared first-level driver, bank 3's
+       leaf was later than the earliest register with every size). It
        was first sized to match its slice's mean register arrival within
        about 0.05 ns at ss; once the read path was timed with the access
        at ss taken at 2.2 times the typical view, it is sized to land at

@@ -584,8 +584,10 @@ insertion delay.
      - eight ``clkinv_16``
      - one for each slice of the band
    * - first level
-     - twelve ``clkinv_8`` on each tap
-     - at the centre of their share of the slice's leaves
+     - twelve ``clkinv_8`` on each tap, and one ``clkinv_8`` for each
+       bank's ``clk0`` on the tap nearest its pin
+     - at the centre of their share of the slice's leaves; a bank's
+       beside its tap
    * - leaves
      - ``clkbuf_16`` for up to 16 free registers within 100 µm, a copy of
        the clock gate (``sdlclkp_4``) for up to 8 gated registers within
@@ -601,9 +603,12 @@ gate's enable and ``scan_en``. An ``sdlclkp_4`` driving 16 pins and 0.27 mm
 of wire gives an edge of about 0.22 ns at tt, against the sign-off's
 150 ps at register clock pins, so a copy drives 8 pins at most.
 
-Each bank's ``clk0`` has a leaf of its own on the first-level driver
-nearest the pin, beside the register nearest the pin, because the pins
-face keep-outs. After the tree, the post-tree script chooses that leaf among
+Each bank's ``clk0`` has a leaf of its own, beside the register nearest
+the pin because the pins face keep-outs, behind a first-level driver of
+its own beside the tap nearest the pin. A driver with one load is early,
+and its delay moves little between the placement estimate and the global
+route; on a shared first-level driver the leaf took that driver's late
+arrival. After the tree, the post-tree script chooses that leaf among
 the clock buffers and clock delay buffers so that ``clk0`` lands nearest
 the earliest register arrival of the whole tree at ss, and not before it.
 The bank then leads the block buffer, whose gated registers are among the

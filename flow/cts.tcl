@@ -398,6 +398,7 @@ for {set slice 0} {$slice < $tap_count} {incr slice} {
 # driver of 21 leaves took 0.54 ns at ss.
 set first_count_per_tap 12
 set first_nets {}
+set tap_nets {}
 set taps {}
 set first_count 0
 for {set slice 0} {$slice < $tap_count} {incr slice} {
@@ -432,6 +433,7 @@ foreach side {0 1} {
     foreach slice [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
       lassign [lindex $taps $slice] x y groups
       set tap_net [tree_cell clock_smp_tap_$slice clkinv_16 $x $y $branch_net]
+      dict set tap_nets $slice [list $tap_net $x $y]
       incr driver_count
       set index 0
       foreach group $groups {
@@ -455,10 +457,16 @@ foreach side {0 1} {
 }
 
 # SRAM leaves
-# Each bank's clk0 gets a leaf of its own, on the first-level driver of its
-# slice nearest the pin, placed by the register nearest the pin because the
-# pins face keep-outs. The post-tree script sizes it to land with the
-# registers of its slice.
+# Each bank's clk0 gets a leaf of its own, placed by the register nearest
+# the pin because the pins face keep-outs, behind a first-level clkinv_8 of
+# its own on the tap nearest the pin, placed by the tap. On a shared
+# first-level driver the leaf took that driver's arrival: bank 3's hung on
+# one of 23 loads in the latest slice (0.55 ns, slew 0.45 ns at ss), was
+# later than the earliest register with every size tried, and on the global
+# route came 0.21 ns later still than its placement estimate (runs record
+# reset_edge). A driver with one load is early and its delay hardly moves
+# with the wire model, so the post-tree script can size the leaf to land at
+# the earliest register. The tap gains one input and a short wire.
 set all_sinks [concat $free {*}[dict values $gated]]
 set ::clock_smp_sram_leaves {}
 foreach bank $banks {
@@ -466,20 +474,20 @@ foreach bank $banks {
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
-  dict for {slice firsts} $first_nets {
-    foreach first $firsts {
-      lassign $first net x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-        set nearest_slice $slice
-      }
+  dict for {slice tap} $tap_nets {
+    lassign $tap net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+      set nearest_slice $slice
     }
   }
   set slice $nearest_slice
   set name clock_smp_sram_[string map {u_bank_array. {} .u_sram {}} [$bank getName]]
-  set net [tree_cell $name clkbuf_8 {*}[nearest_sink $all_sinks $pin_x $pin_y] $nearest]
+  set first_net [tree_cell ${name}_first clkinv_8 {*}[lrange $nearest 1 2] [lindex $nearest 0]]
+  incr first_count
+  set net [tree_cell $name clkbuf_8 {*}[nearest_sink $all_sinks $pin_x $pin_y] $first_net]
   [$bank findITerm clk0] connect $net
   lappend ::clock_smp_sram_leaves [list [$bank getName] ${name}_driver $slice]
 }
