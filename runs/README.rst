@@ -334,6 +334,18 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - router 0 after each ECO round; sign-off routing, DRC and LVS pass
      - 441,109 (sign-off cell area)
 
+   * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
+     - 9e9d257 (RTL 3be7d31)
+     - detailed route running at this record
+     - 47.1% utilization placed
+     - -0.25 after global routing (flow estimate); SRAM read path -0.247
+       (est.)
+     - -3.80
+     - repaired at global routing (+0.001 before the reroute and diodes)
+     - 86 (3D)
+     - running
+     -
+
    * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)
      - 1e7de53 (RTL 3be7d31)
      - detailed route, 46 violations after 39 iterations when the session
@@ -435,7 +447,8 @@ band, with the tree-stage trials), route_band (global and detailed routing
 on the band, the ECO rounds and the sign-off of the best layout),
 release_1_0 (the release runs), balanced_tree (the balanced clk_smp
 tree and its route), reset_edge (the reset on a clock edge and the SRAM
-read path at ss) and placement_buffers (the buffers that
+read path at ss), tap_leaf (the clk0 leaves' own drivers and the router's
+hotspot) and placement_buffers (the buffers that
 placement adds, by the nets they drive). The History of the band layout
 keeps how the best layout and release 1.0 were built, every figure that
 each target has reached, and the closed and open items with their causes.

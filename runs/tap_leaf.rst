@@ -1,0 +1,100 @@
+clk0 leaves on their own first-level drivers, and the router's hotspot
+======================================================================
+
+This run lays out the same RTL (commit 3be7d31) and constraints (commit
+1e7de53) as run reset_edge, with the tree, placement and route stages of
+commit 9e9d257. It was started because run reset_edge's detailed route did
+not end within its session, and its record left two causes open:
+
+- **clk0 leaf.** On the global route of run reset_edge, bank 3's ``clk0``
+  came 0.475 ns after the capturing block-buffer register. Its leaf hung on
+  a first-level ``clkinv_8`` with 23 loads in the latest slice (0.551 ns,
+  slew 0.446 ns at ss), and every leaf size tried after the tree was later
+  than the earliest register (3.106 to 3.418 ns against 2.924 ns, lines
+  FLW-0949 of that run). Each bank's leaf now hangs on a first-level
+  ``clkinv_8`` of its own, placed at the tap nearest the pin
+  (``flow/cts.tcl``), and the post-tree script sizes it as before.
+- **Router hotspot.** The detailed-route reports that the router writes every
+  fifth iteration (``5_route_drc.rpt-N.rpt``) were read back for run
+  reset_edge: after iterations 10, 20, 25, 30 and 35 it had 1,434, 194, 152,
+  117 and 48 violations, all but a few of them met1 shorts and spacing, and
+  nearly all in x 800 to 1,000 um, y 550 to 750 um (for example 35, 33, 22,
+  13 and 12 of the 152 after iteration 25 in five 50 um squares there). The
+  cells there belong to the block buffer's quarters, the read rotator and
+  the sign and magnitude unit. Their density was 0.58 to 0.75 in 50 um
+  squares, less than in regions that routed clean (up to 0.84), so the cause
+  is the wiring there, not the area: on the same placement, in a first try
+  of the tree change above, the global router detoured net ``_03093_``,
+  whose two pins are 4 um apart, to 17 fF, which put an ``o21ai_0`` at
+  0.86 ns on the worst read path. The region lies just west
+  of the partial placement blockage at x 1,000 to 1,300 um that an earlier
+  pass had added for the same kind of stall, so that blockage now starts at
+  x 800 um (``flow/place_blockage.tcl``).
+
+Detailed routing and the antenna rounds after it are now two steps, each
+writing its database, so that a stopped run starts again from the last
+one written, and the router runs at 12 threads.
+
+Every stage up to global routing ran at 8 threads, from the synthesis of
+run reset_edge (same RTL and inputs).
+
+Tree stage and global route
+---------------------------
+
+Clock-target script, func mode, placement estimate after the tree and the
+router's guides after global routing. The read path is the worst setup
+path through any ``dout0`` pin (est.).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage
+     - Global route
+     - Run reset_edge, global route
+   * - ``clk_smp`` at ss
+     - 3.019 to 3.513 ns, skew 0.494 ns
+     - 3.042 to 3.527 ns, skew 0.486 ns
+     - 3.043 to 3.522 ns, skew 0.479 ns
+   * - ``clk_smp`` skew at tt / ff
+     - 0.274 / 0.191 ns
+     - 0.266 / 0.185 ns
+     -
+   * - read path at ss (est.)
+     - -0.045 ns (bank 0)
+     - -0.247 ns (bank 7)
+     - -0.099 ns (bank 3)
+   * - SRAM input hold at ss (est.)
+     - +0.369 ns
+     - +0.399 ns
+     - +0.372 ns
+   * - global-route overflow
+     -
+     - 86 (met2 79), all along the south banks' data edges
+     - 92 (met2 77), 3 of them in the hotspot
+
+After the tree, the post-tree script put the eight leaves at 2.962 to
+3.075 ns against the earliest register's 2.961 ns at ss (lines FLW-0949);
+with a driver of their own, the plain clock buffers would have put them at
+2.74 to 3.07 ns, up to 0.22 ns before the earliest register, so every leaf
+is now a clock delay buffer (``clkdlybuf4s15_2`` to ``clkdlybuf4s25_2``). A first try of
+the tree change alone, on run reset_edge's placement, showed how far the
+estimate moves: on its global route the eight ``clk0`` pins rose at 3.252 to
+3.377 ns at ss, 0.22 to 0.40 ns after their post-tree estimates, while the
+earliest register moved by 0.15 ns (2.948 to 3.096 ns), so ``clk0`` still
+did not lead the block buffer there. That try read -0.497 ns on the read
+path (bank 7, through the detoured ``o21ai_0`` above), setup -0.50 ns and
+overflow 96 on its global route, and was not routed further. The worst read path on the global route starts at bank 7, whose data
+crosses most of the band through four ``wire*`` repeaters, and has an
+``o21ai_0`` near the block buffer; the global route's own repair ended at
++0.001 ns, and the incremental reroute and the antenna diodes after it
+brought the flow's setup to -0.25 ns (TNS -3.80 ns). The placed design's
+utilization is 47.1% (40.6% without the buffers added in placement),
+floorplan check passed.
+
+Detailed route
+--------------
+
+``make build/flow/stamps/drt.done`` at 12 threads from 23:54 (commit
+9e9d257): 62,480 violations after iteration 0 (8 min 37 s), against
+62,022 in run reset_edge at 8 threads (10 min).

@@ -20,11 +20,13 @@ a clean clone of commit 0120b9f), but that layout misses the `clk_smp`
 insertion and skew targets of our own scripts, and it was built from RTL
 whose `rst_smp_n` could put a stale FIFO word on `m_axis` and timed the
 SRAM read path with an access too short for ss. The RTL is mended (commit
-3be7d31), the read path is now timed with the access at ss taken at 2.2
-times the typical view (commit 1e7de53), and a new layout of both on the
-balanced tree (run reset_edge) reached 46 violations after 39
-iterations of detailed routing, which stopped unfinished; its ECO and
-sign-off are not made yet. The misses stand
+3be7d31) and the read path is now timed with the access at ss taken at 2.2
+times the typical view (commit 1e7de53). A layout of both (run
+reset_edge) stopped in detailed routing, and a second one (run tap_leaf,
+commit 9e9d257: each `clk0` leaf on a first-level driver of its own, the
+router's hotspot under the placement blockage, detailed routing and its
+antenna rounds saved apart) is in detailed routing; neither has its ECO
+or sign-off yet. The misses stand
 in `signoff/pending`.
 
 ## Targets and results
@@ -37,10 +39,10 @@ seventh pass with the ECO rounds. SRAM figures rest on the typical view
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 29 passed | route_band; release_1_0 | 5c8b695; 0120b9f |
 | Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | route_band | 5c8b695 |
-| Utilization, placed design | 46 ± 2% | 47.0%, held in CI (51.5% on the final layout of route_band, reported) | reset_edge; route_band | 3be7d31; 5c8b695 |
+| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (51.5% on the final layout of route_band, reported) | tap_leaf; route_band | 9e9d257; 5c8b695 |
 | Routing, antennas, DRC, LVS | clean | clean | route_band | 5c8b695 |
 | Setup, func, ss / tt / ff | ≥ 0 | +0.172 / +2.398 / +3.284 ns, with the SRAM at 1.10 × typical at ss | route_band | 5c8b695 |
-| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | -0.099 ns (est.) on the global route, not yet routed | reset_edge | 1e7de53 |
+| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | -0.247 ns (est.) on the global route, not yet routed (-0.045 ns after the tree) | tap_leaf | 9e9d257 |
 | Hold, func, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.070 ns | route_band | 5c8b695 |
 | Hold, shift, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.059 ns | route_band | 5c8b695 |
 | Slew, capacitance | no pin over | none over at any corner | route_band | 5c8b695 |
@@ -73,20 +75,21 @@ NAND-pair clock select (commit c0b293c) and for the reset of the smp side
 on a clock edge (commit 3be7d31), passes its testbench, coverage, the
 reset race testbench (`make check-race`, which fails on the RTL before
 3be7d31), the four-state simulation and the ingest proof. The band
-floorplan routes. The placed design meets the utilization target (47.0%,
-run reset_edge). Every check of the sign-off command passes on the best
+floorplan routes. The placed design meets the utilization target (47.1%,
+run tap_leaf). Every check of the sign-off command passes on the best
 layout and on release 1.0, whose hand-off views are built and read back.
 
-**Open.** Run reset_edge, the layout of commits 3be7d31 and 1e7de53,
-stopped in detailed routing at 46 violations; its ECO, final layout and sign-off are not made, so
-no layout yet shows the mended reset or the read path met with the access
-at ss taken at 2.2 times the typical view. On its global route the read
-path reads -0.099 ns at ss (est.) and `clk_smp` 3.043 to 3.522 ns (skew
-0.479 ns). The best signed-off layout is still route_band's, with the old
+**Open.** No layout of the mended RTL and the read path timed with the
+access at ss taken at 2.2 times the typical view has been routed to the
+end. Run reset_edge stopped in detailed routing at 46 violations. Run
+tap_leaf (commit 9e9d257) reads, on its global route, -0.247 ns on the
+read path at ss (est.) and `clk_smp` 3.042 to 3.527 ns (skew 0.486 ns),
+and is in detailed routing; its antenna rounds, ECO, final layout and
+sign-off are not made. The best signed-off layout is still route_band's, with the old
 RTL and the old SRAM derate. The balanced tree missed the tree-stage
 limit of 3.2 ns in three attempts (run balanced_tree). The detailed router
 does not always repeat after the ECO's second round. Run records
-reset_edge and balanced_tree and the History of the band layout give the
+tap_leaf, reset_edge and balanced_tree and the History of the band layout give the
 details.
 
 ## Building and testing
@@ -102,7 +105,8 @@ It runs the model's unit tests and the reset race testbench, then `signoff run s
 check-floorplan`, then `make early`.
 
 Stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
-(with the ECO rounds) and `final`. `make signoff` builds everything to GDS
+(detailed routing, antenna rounds and ECO rounds, each step saved) and
+`final`. `make signoff` builds everything to GDS
 and runs the sign-off command and our checks (`check-scan`,
 `check-fourstate`, `check-race`, `check-clock`, `check-floorplan`, `check-proofs`).
 `make handoff` writes the views into `build/handoff/`. `build/` is never
