@@ -65,7 +65,8 @@ GRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
 DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl flow/pin_escape.tcl
 ANTENNA_INPUTS = flow/config.mk flow/route.mk flow/pin_escape.tcl flow/antenna_rounds.tcl
 ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco_extract.tcl flow/eco.tcl flow/tie_padding.tcl \
-	flow/pin_escape.tcl flow/slew_repair.tcl flow/eco_guides.tcl flow/eco_round.tcl flow/eco_reroute.tcl
+	flow/pin_escape.tcl flow/slew_repair.tcl flow/eco_guides.tcl flow/eco_round.tcl flow/eco_reroute.tcl \
+	flow/sram_leaves.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)

@@ -623,7 +623,9 @@ facing the band's ends.
 The non-leaf clock nets are routed on met3 and met4 only, and the 17 nets
 from the root to the taps get double spacing. The timing ECO after routing
 leaves the tree as built: it adds or removes no clock stage and moves no
-register to another leaf.
+register to another leaf. Its first step sizes each ``clk0`` leaf again by
+the same rule on the routed layout's extraction, since a clock delay
+buffer's delay moves with the wiring.
 
 The port registers of each stream sit on one branch: the ingest register
 and the ``s_axis_tready`` flop in the band's west end, the output register,

@@ -34,7 +34,8 @@ eco_reroute::snapshot
 # ECO by sizing).
 #
 # The ECO leaves the clock tree as the tree stage built it: no clock stage
-# is added or removed and no register moves to another leaf. New repeaters
+# is added or removed and no register moves to another leaf; only the
+# banks' clk0 leaves may change size (sram_leaves.tcl). New repeaters
 # and slew repair by repair_design were tried on the seventh pass of the
 # band layout and left out, since the incremental global route took the
 # rerouted nets around the band (runs/route_band.rst, ECO variants on the
@@ -52,6 +53,12 @@ eco_reroute::snapshot
 source $::env(FLOW_DIR)/eco_guides.tcl
 eco_guides::snapshot
 global_route -start_incremental
+
+# clk0 leaves sized again on the extraction (sram_leaves.tcl), before the
+# repairs time the read paths
+source $::env(FLOW_DIR)/sram_leaves.tcl
+utl::info FLW 1019 "ECO: [sram_leaves::size] clk0 leaves resized."
+
 # Slew and capacitance repair that keeps each net's path
 # (slew_repair.tcl): read-data buffers over 40 um from their pin move to it;
 # drivers are sized to bring their nets under 0.68 ns at ss, which leaves
