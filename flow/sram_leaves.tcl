@@ -5,13 +5,14 @@
 # clk_smp tree at ss and not before it. On the global route of run tap_leaf's
 # first try the eight clk0 pins rose 0.22 to 0.40 ns after that estimate,
 # against 0.15 ns for the earliest register, since a clock delay buffer's
-# delay follows its input edge and load closely (on the global route of run
-# tap_leaf itself, timed in a session of this step's code, the choice kept
-# all eight leaves: clk0 at 3.054 to 3.165 ns against 3.042 ns). The same
-# choice is therefore made again here, on the parasitics that the ECO
+# delay follows its input edge and load closely. The same choice is
+# therefore made again here, on the parasitics that the ECO
 # reads, among the same cells. No clock stage is added or removed, and a
 # resized leaf is legalized and its nets rerouted like every other resized
-# cell.
+# cell. Tried on run tap_leaf's global route, with the router's estimate
+# written as SPEF and read back as the ECO reads its extraction, it changed
+# all eight leaves (clk0 at 3.000 to 3.131 ns against 3.000 ns, from 3.140 to
+# 3.282 ns), and the worst read path at ss went from -0.129 to +0.047 ns.
 namespace eval sram_leaves {
   variable sizes {clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
 }
@@ -64,12 +65,22 @@ proc sram_leaves::size {} {
     }
     incr leaves
     set old [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    set before [get_property [get_pins $clock_pin] arrival_max_rise]
     set tried {}
     set best ""
     foreach size $sizes {
       $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
       set time [get_property [get_pins $clock_pin] arrival_max_rise]
       lappend tried [format "%s %.3f" $size $time]
+      # The trials are judged on the parasitics that were read in only if a
+      # swap leaves them in place: where the session estimates parasitics,
+      # the swap has them estimated again for the leaf's nets (on the
+      # global route of run tap_leaf, bank 0's clk0 read 3.180 ns before
+      # the trials and 3.118 ns with the same cell after them).
+      if {$size eq $old && abs($time - $before) > 0.001} {
+        utl::error FLW 1020 [format "%s: clk0 read %.3f ns with its own cell before the trials and %.3f ns after them, so the trials were not timed on the same parasitics." \
+          $clock_pin $before $time]
+      }
       set score [expr {$time >= $earliest ? $time - $earliest : 1000.0 + $earliest - $time}]
       if {$best eq "" || $score < $best_score} {
         set best $size
