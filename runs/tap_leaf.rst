@@ -92,6 +92,24 @@ brought the flow's setup to -0.25 ns (TNS -3.80 ns). The placed design's
 utilization is 47.1% (40.6% without the buffers added in placement),
 floorplan check passed.
 
+clk0 leaves on the extraction
+-----------------------------
+
+Since the leaves' delay buffers moved most between the estimates, the
+ECO's first step now sizes each leaf again by the same rule on the
+parasitics it reads in (``flow/sram_leaves.tcl``, commit 728b14a). Tried on
+this run's global route: in a session that estimates parasitics, swapping a
+leaf's cell has its nets estimated again (bank 0's ``clk0`` read 3.180 ns
+before the trials and 3.118 ns with the same cell after them), so the step
+stops there (FLW-1020). With the global route's estimate written as SPEF
+and read back, as the ECO reads its extraction, the trials keep the
+parasitics, all eight leaves change and ``clk0`` moves from 3.140 to
+3.282 ns to 3.000 to 3.131 ns against the earliest register's 3.000 ns at
+ss; the worst read path at ss goes from -0.129 to +0.047 ns and the worst
+setup path of the session is then that one (est.; the clock-target
+script, which estimates in its own session with the functional
+constraints alone, reads -0.247 ns on this global route before the step).
+
 Detailed route
 --------------
 
