@@ -85,7 +85,10 @@ end. Run reset_edge stopped in detailed routing at 46 violations. Run
 tap_leaf (commit 9e9d257) reads, on its global route, -0.247 ns on the
 read path at ss (est.) and `clk_smp` 3.042 to 3.527 ns (skew 0.486 ns),
 and is in detailed routing; its antenna rounds, ECO, final layout and
-sign-off are not made. The best signed-off layout is still route_band's, with the old
+sign-off are not made. The ECO's new first step, which sizes each `clk0`
+leaf again on the extraction (commit 728b14a), moved that read path from
+-0.129 to +0.047 ns when tried on this global route's estimate read back
+as SPEF (est.); it has not yet run on a routed layout. The best signed-off layout is still route_band's, with the old
 RTL and the old SRAM derate. The balanced tree missed the tree-stage
 limit of 3.2 ns in three attempts (run balanced_tree). The detailed router
 does not always repeat after the ECO's second round. Run records
