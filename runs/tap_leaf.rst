@@ -106,9 +106,12 @@ and read back, as the ECO reads its extraction, the trials keep the
 parasitics, all eight leaves change and ``clk0`` moves from 3.140 to
 3.282 ns to 3.000 to 3.131 ns against the earliest register's 3.000 ns at
 ss; the worst read path at ss goes from -0.129 to +0.047 ns and the worst
-setup path of the session is then that one (est.; the clock-target
-script, which estimates in its own session with the functional
-constraints alone, reads -0.247 ns on this global route before the step).
+setup path of the session is then that one (est.). The SPEF read back
+times that path 0.158 ns faster than the estimate it was written from
+(each cell 1 to 7% faster; -0.129 against -0.247 ns, which the
+clock-target script and a session with the flow's constraints and both
+corners both read), so the gain of 0.176 ns, not the final figure, is what
+this trial shows.
 
 Detailed route
 --------------
