@@ -336,14 +336,15 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
 
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
      - 9e9d257 (RTL 3be7d31)
-     - detailed route running at this record
+     - detailed route (0 violations after 29 iterations, 1 h 28 min at 12
+       threads); antenna rounds running at this record
      - 47.1% utilization placed
      - -0.25 after global routing (flow estimate); SRAM read path -0.247
        (est.)
      - -3.80
      - repaired at global routing (+0.001 before the reroute and diodes)
      - 86 (3D)
-     - running
+     - router 0 after iteration 28; 157 nets over the antenna ratio
      -
 
    * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)

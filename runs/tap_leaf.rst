@@ -117,5 +117,17 @@ Detailed route
 --------------
 
 ``make build/flow/stamps/drt.done`` at 12 threads from 23:54 (commit
-9e9d257): 62,480 violations after iteration 0 (8 min 37 s), against
-62,022 in run reset_edge at 8 threads (10 min).
+9e9d257; a CI run at low priority shared the machine until 00:28). The
+router reached 0 violations after 29 iterations in 1 h 28 min (ended
+01:22), against 46 after 39 iterations in 4 h 18 min, unfinished, in run
+reset_edge. The counts after iterations 0 to 28 were 62,480, 44,481,
+43,424, 18,359, 8,321, 5,412, 3,637, 2,544, 1,999, 1,593, 885, 526, 382,
+292, 230, 202, 161, 160, 49, 19, 19, 3, 3, 3, 3, 3, 2, 2 and 0; run
+reset_edge had 957 after iteration 12 where this one had 382, and the
+first iterations took about as long at 12 threads as at 8 (8 to 12 min
+each). The routed database (``5_2_route_drt.odb``) has 2,665,002 um of
+wire and 421,499 vias; 157 nets were over the antenna ratio.
+
+Antenna rounds (``make build/flow/stamps/antenna.done``, 12 threads,
+from 01:22): the first round put in 225 diodes for 157 nets and rerouted
+from 348 violations.

@@ -25,8 +25,8 @@ times the typical view (commit 1e7de53). A layout of both (run
 reset_edge) stopped in detailed routing, and a second one (run tap_leaf,
 commit 9e9d257: each `clk0` leaf on a first-level driver of its own, the
 router's hotspot under the placement blockage, detailed routing and its
-antenna rounds saved apart) is in detailed routing; neither has its ECO
-or sign-off yet. The misses stand
+antenna rounds saved apart) routed to 0 violations in 1 h 28 min;
+neither has its ECO or sign-off yet. The misses stand
 in `signoff/pending`.
 
 ## Targets and results
@@ -84,8 +84,9 @@ access at ss taken at 2.2 times the typical view has been routed to the
 end. Run reset_edge stopped in detailed routing at 46 violations. Run
 tap_leaf (commit 9e9d257) reads, on its global route, -0.247 ns on the
 read path at ss (est.) and `clk_smp` 3.042 to 3.527 ns (skew 0.486 ns),
-and is in detailed routing; its antenna rounds, ECO, final layout and
-sign-off are not made. The ECO's new first step, which sizes each `clk0`
+and its detailed route has 0 violations after 29 iterations (run
+reset_edge's stopped at 46 after 39); its antenna rounds were running at
+this commit, and its ECO, final layout and sign-off are not made. The ECO's new first step, which sizes each `clk0`
 leaf again on the extraction (commit 728b14a), moved that read path from
 -0.129 to +0.047 ns when tried on this global route's estimate read back
 as SPEF (est.); it has not yet run on a routed layout. The best signed-off layout is still route_band's, with the old
