@@ -337,7 +337,8 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
      - 9e9d257 (RTL 3be7d31)
      - detailed route (0 violations after 29 iterations, 1 h 28 min at 12
-       threads); antenna rounds running at this record
+       threads); antenna round 1 rerouted to 0, round 2 stopped with the
+       session at 74 violations
      - 47.1% utilization placed
      - -0.25 after global routing (flow estimate); SRAM read path -0.247
        (est.)

@@ -129,5 +129,10 @@ each). The routed database (``5_2_route_drt.odb``) has 2,665,002 um of
 wire and 421,499 vias; 157 nets were over the antenna ratio.
 
 Antenna rounds (``make build/flow/stamps/antenna.done``, 12 threads,
-from 01:22): the first round put in 225 diodes for 157 nets and rerouted
-from 348 violations.
+from 01:22): the first round put in 225 diodes for 157 nets, and its
+reroute went from 5,482 violations to 0 in 28 iterations (about 40 min).
+The second round found 9 nets and put in 12 diodes; its reroute had 74
+violations after 10 iterations at 02:31, when the session's end stopped
+it. The antenna step therefore starts again from ``5_2_route_drt.odb``,
+which is saved; the ECO, the final layout and the sign-off are still to
+run.

@@ -85,8 +85,9 @@ end. Run reset_edge stopped in detailed routing at 46 violations. Run
 tap_leaf (commit 9e9d257) reads, on its global route, -0.247 ns on the
 read path at ss (est.) and `clk_smp` 3.042 to 3.527 ns (skew 0.486 ns),
 and its detailed route has 0 violations after 29 iterations (run
-reset_edge's stopped at 46 after 39); its antenna rounds were running at
-this commit, and its ECO, final layout and sign-off are not made. The ECO's new first step, which sizes each `clk0`
+reset_edge's stopped at 46 after 39); of two antenna rounds, the first
+rerouted to 0 and the second stopped with the session, so its ECO, final
+layout and sign-off are not made. The ECO's new first step, which sizes each `clk0`
 leaf again on the extraction (commit 728b14a), moved that read path from
 -0.129 to +0.047 ns when tried on this global route's estimate read back
 as SPEF (est.); it has not yet run on a routed layout. The best signed-off layout is still route_band's, with the old
