@@ -619,8 +619,8 @@ slack is at least 0.774, 0.364 and 0.216 ns (``scan_lockup_0``) and 0.900,
 0.416 and 0.246 ns (``scan_lockup_1``), and out of them it is 19 ns or more.
 
 Every SRAM hold figure is an estimate. At ss and ff it comes from the
-typical view with the 10% derate on the macro delays, while the macro's
-hold requirements stay the typical ones. The worst bank is S1
+typical view with the early derate of 0.90 on the macro delays, while the
+macro's hold requirements stay the typical ones. The worst bank is S1
 (``u_bank_array.bank4.u_sram``, at ``din0[11]``) in both modes at every
 corner, with 0.446, 0.239 and 0.161 ns at ss, tt and ff (est.).
 
@@ -637,8 +637,10 @@ Known limits
   the pending list. The chip's tree must allow for the insertion delays in
   the timing views, not for the 3.5 ns limit.
 - The SRAM has a typical Liberty view only, which every corner reads. The
-  constraints derate the macro's own delays by 10% early and late, but its
-  input checks and pin capacitances are the typical ones at ss and ff too.
+  constraints derate the macro's own delays by 0.90 early at every corner,
+  and late by 2.2 at ss and 1.10 at tt and ff (specification, Timing
+  budgets), but its input checks and pin capacitances are the typical ones
+  at ss and ff too.
   The hold and setup slack at the SRAM inputs at every corner, the setup
   slack of the read path from the SRAM outputs at ss and ff, every slack in
   the timing views and the hand-off check that a path through an SRAM

@@ -122,8 +122,9 @@ One input beat carries one time step: eight 16-bit two's-complement
 samples, channel ``k`` in ``s_axis_tdata[16k+15:16k]``. ``s_axis_tuser``
 bit 0 is the first flag, bit 1 the last flag and bit 2 marks a
 configuration beat. The block can take a beat in every cycle.
-Sustained, it reads a block in at most ten cycles, so input without the
-pauses of two shots an average is held once the ring is full.
+Sustained, it reads a block in about ten cycles (up to 10.1 at ``n = 1``),
+so input without the pauses of two shots an average is held once the ring
+is full.
 
 ``s_axis_tready`` is low only in these cases:
 

@@ -111,7 +111,8 @@ Because space comes back a row at a time, short records that follow a long
 one start in rows that it has already freed, instead of waiting for a whole
 half. A record costs ``L / 2`` write cycles and ``L / 2`` read cycles. A
 block's reads start only once the block buffer is free, so while writes
-take every other cycle a block is read in ten cycles. The ring takes up
+take every other cycle a block is read in about ten cycles (up to 10.1 at
+``n = 1``). The ring takes up
 the difference during a record, and with two shots an average the reads
 finish long before the next record.
 
@@ -284,7 +285,7 @@ on every block in every simulation:
 
 With an empty pipeline the header reaches the FIFO 7 cycles after that
 edge. The credit costs no throughput inside a record, but each frame's
-start leaves the link idle for up to five cycles, because the next record
+start leaves the link idle for up to seven cycles, because the next record
 is read only once its descriptor is taken after the previous trailer.
 With worst-case data and the link behind, the pace is then 15.4 cycles a
 block plus that idle. At ``n = 1`` this is exactly the two-shot rate, so a

@@ -177,8 +177,9 @@ if {![llength $rows]} {
 heading "SRAM inputs (estimates)" -
 line "The SRAM has a typical Liberty view only, which is read at every corner, so"
 line "every figure at its pins is an estimate (est.). The constraints derate the"
-line "macro's own delays by 10%, but its hold requirements are the typical"
-line "view's at ss and ff too. Each entry is the worst hold slack over the pins"
+line "macro's own delays by 0.90 early (late by 2.2 at ss, 1.10 at tt and ff),"
+line "but its hold requirements are the typical view's at ss and ff too. Each"
+line "entry is the worst hold slack over the pins"
 line "of port 0 (``csb0``, ``web0``, ``wmask0``, ``addr0``, ``din0``), with the pin."
 line
 set banks {}
