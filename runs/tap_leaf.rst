@@ -133,6 +133,14 @@ from 01:22): the first round put in 225 diodes for 157 nets, and its
 reroute went from 5,482 violations to 0 in 28 iterations (about 40 min).
 The second round found 9 nets and put in 12 diodes; its reroute had 74
 violations after 10 iterations at 02:31, when the session's end stopped
-it. The antenna step therefore starts again from ``5_2_route_drt.odb``,
-which is saved; the ECO, the final layout and the sign-off are still to
-run.
+it. The antenna step therefore started again from ``5_2_route_drt.odb``.
+
+Second antenna step, same commands from the saved detailed route (commit
+c16ce24, whose changes are documents only; 03:50 to 05:28, 1 h 38 min at
+12 threads): round 1 again found 157 nets and put in 225 diodes, and its
+reroute repeated the counts of the first step (5,482 to 0 in 28
+iterations). Round 2 (9 nets, 12 diodes) went from 1,644 to 0 in 34
+iterations, 17 of them at a single met2 short; round 3 (3 nets, 4 diodes)
+from 132 to 0 in 7; round 4 (1 net, 2 diodes) from 81 to 0 in 6, after
+which no net was over the ratio (FLW-1012: 4 antenna rounds). 243 diodes
+in all; 2,669,927 um of wire and 422,987 vias.
