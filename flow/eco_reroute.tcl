@@ -28,14 +28,57 @@ namespace eval eco_reroute {
     }
   }
 
-  # Only new and resized cells move in legalization: the others are locked
-  # around it, so that their nets keep their wires.
+  # Cells that stand within a tie cell's padding (tie_padding.tcl). The
+  # antenna rounds after detailed routing place their diodes without it: on
+  # run tap_leaf a diode abutted a conb_1, and the ECO's placement check
+  # stopped on it (DPL-0011). Returns their names.
+  proc padding_neighbours {} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set pad [$site getWidth]
+    set rows [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        lappend ties $inst
+      }
+    }
+    set names {}
+    foreach tie $ties {
+      set box [$tie getBBox]
+      set left [expr {[$box xMin] - $pad}]
+      set right [expr {[$box xMax] + $pad}]
+      foreach cell [dict get $rows [$box yMin]] {
+        lassign $cell x0 x1 inst
+        if {$inst ne $tie && $x1 > $left && $x0 < $right} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+    return $names
+  }
+
+  # Only new and resized cells move in legalization, and cells within a tie
+  # cell's padding: the others are locked around it, so that their nets
+  # keep their wires.
   proc legalize {} {
     variable places
     set block [ord::get_db_block]
+    set free [padding_neighbours]
+    foreach name $free {
+      utl::info FLW 1021 "ECO: $name stands within a tie cell's padding and may move."
+    }
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
+      if {$name in $free} {
+        continue
+      }
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq [inst_key $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
