@@ -134,7 +134,7 @@ $(STAMPS)/antenna.done: $(STAMPS)/drt.done $(STAMPS)/antenna.sum
 # touched, before fill: a first round on the detailed route's extraction,
 # then the later rounds (ECO_ROUNDS), each on the extraction of the round
 # before.
-ECO_ROUNDS = 2 3 4
+ECO_ROUNDS ?= 2 3 4
 $(STAMPS)/route.done: $(STAMPS)/antenna.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_SPEF=5_2_eco
