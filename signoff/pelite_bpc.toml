@@ -83,8 +83,15 @@ reason = "a FIFO entry is read on the link side only once the synchronized write
 scheme = "reset"
 modes = ["func"]
 from = ["rst_smp_n"]
-to = ["u_reset_sync_smp.sync_stage1", "u_reset_sync_smp.sync_stage2"]
-reason = "rst_smp_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_smp"
+to = ["u_reset_sync_smp.sync_stage1"]
+reason = "rst_smp_n reaches only the first stage of the two-flop reset synchronizer of clk_smp, whose second stage asserts and releases the smp side's reset at clk_smp edges"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_smp_n"]
+to = ["u_ingest.ready"]
+reason = "the s_axis_tready register is cleared at once by rst_smp_n, through the AND of rst_smp_n with the second stage of the clk_smp reset synchronizer, and released only when that stage releases, at a clk_smp edge; the crossing check does not judge this structure"
 
 [[crossing]]
 scheme = "reset"
