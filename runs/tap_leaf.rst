@@ -144,3 +144,62 @@ iterations, 17 of them at a single met2 short; round 3 (3 nets, 4 diodes)
 from 132 to 0 in 7; round 4 (1 net, 2 diodes) from 81 to 0 in 6, after
 which no net was over the ratio (FLW-1012: 4 antenna rounds). 243 diodes
 in all; 2,669,927 um of wire and 422,987 vias.
+
+ECO, first round
+----------------
+
+``make route`` from the antenna step's database (05:46 to 07:21, 8
+threads; a first start at 05:29 stopped in the ECO's legalization, where
+``check_placement`` found a diode from the antenna rounds against a
+``conb_1``'s padding, DPL-0011; the ECO's legalization now leaves such cells
+free, FLW-1021, commit of 05:46). On the detailed route's extraction the
+flow's constraints read -0.44 ns of setup (TNS -18.09 ns) and +0.03 ns of
+hold. The leaf step (FLW-1015) changed all eight ``clk0`` leaves and put
+``clk0`` at 2.993 to 3.124 ns against the earliest register's 2.988 ns at
+ss (banks 1 and 5 at 3.118 and 3.124 ns with ``clkbuf_8``, the fastest cell
+tried); six leaves went from delay buffers to ``clkbuf_2`` to ``clkbuf_8``.
+Then 162 read-data buffers moved to their pins, 424 drivers were sized for
+slew, 14 repeaters and 40 buffers beside drivers were added, setup repair
+resized 68 cells (-0.260 to +0.074 ns against its 0.2 ns margin) and hold
+repair added 3 buffers. 1,939 nets were rerouted: 19,179 violations to 0
+in 20 iterations, then three antenna rounds (34, 7 and 1 diodes), each
+rerouted to 0. The round-1 report step and rounds 2 to 4 were then left
+out for time and the fill and route ends run at once (the commands of
+``make route ECO_ROUNDS=``, without its report step); the flow's final
+report read setup +0.09 ns and TNS 0.
+
+Sign-off of that layout (``make signoff``, 07:26 to 07:37, 8 threads):
+``SIGNOFF FAIL``, 26 passed, failed crossings, clocks and electrical.
+
+- crossings: since RTL 3be7d31 ``rst_smp_n`` reaches only the first
+  stage of the ``clk_smp`` reset synchronizer and the clear of the
+  ``s_axis_tready`` register, and the configuration still listed both
+  stages; mended in the configuration (passes with ``--only crossings``).
+- electrical: 77 pins over the 0.75 ns slew limit at ss, in both modes,
+  the worst 1.334 ns (``_44747_/Y``), most of them the scan-enable
+  inputs of the block buffer's clock-gate copies (0.85 to 1.00 ns) on a
+  net that the first round had given a buffer beside its driver.
+- clocks: clock slew at tt 166.8 ps against 150 ps at 4 of 6,851 pins,
+  the worst at ``quarters[3].quarter_data[154]``, one of two flops on a
+  ``sdlclkp_4`` gate copy 100 um west and 125 um north of it.
+
+Setup +0.014 / +2.512 / +3.325 ns and hold +0.451 / +0.156 / +0.065 ns
+(func, ss / tt / ff) signed off; 0 DRC, routing and LVS clean. Own checks:
+scan shift, four-state, reset race and floorplan passed (utilization 52.5%
+on this layout, 47.1% placed); clock targets failed on one item: the SRAM
+read path at ss reads +0.059 ns (est., bank 7 ``dout0[0]`` to
+``quarters[0].quarter_data[64]``), skew 0.548 / 0.305 / 0.217 ns at ss /
+tt / ff, and ``clk_smp`` insertion 3.534 ns at ss against 3.5 ns.
+
+ECO, second round
+-----------------
+
+The round-1 report step (extraction of the ECO's result) and
+``flow/eco_round.tcl`` with ``ECO_ROUND=2`` (07:39 to 07:52), then fill
+and the route's end: the extraction read setup +0.02 ns and hold +0.06 ns;
+34 drivers were sized for slew, 4 repeaters put on long nets (among them
+``net21001``, the scan-enable net above, 751 um to its farthest load) and 2
+buffers beside drivers, 5 cells resized for setup and 5 hold buffers added
+(setup +0.10, hold +0.08 ns before the reroute). 152 nets were rerouted,
+1,661 violations to 0 in 8 iterations, and no net was over the antenna
+ratio. Rounds 3 and 4 were not run.
