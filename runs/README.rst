@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that reached a stage and decided something. Slack is the
-slow corner (ss, 1.60 V, 100 C) in functional mode, with 5% derates, 10% on
-the SRAM and the uncertainties, on ideal clocks before the clock tree.
+slow corner (ss, 1.60 V, 100 C) in functional mode, with 5% derates, the
+SRAM's late derate (1.10, and 2.2 at ss from commit 1e7de53 on) and the
+uncertainties, on ideal clocks before the clock tree.
 "Area" is the standard-cell area without taps.
 
 .. list-table::
@@ -335,18 +336,21 @@ the SRAM and the uncertainties, on ideal clocks before the clock tree.
      - 441,109 (sign-off cell area)
 
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
-     - 9e9d257 (RTL 3be7d31)
+     - 9e9d257 (RTL 3be7d31) to the detailed route; antenna step, ECO and
+       final layout at 5eabf71 (``make route ECO_ROUNDS=2``); sign-off at
+       f2fe3ac
      - detailed route (0 violations after 29 iterations, 1 h 28 min at 12
-       threads); antenna round 1 rerouted to 0, round 2 stopped with the
-       session at 74 violations
-     - 47.1% utilization placed
-     - -0.25 after global routing (flow estimate); SRAM read path -0.247
-       (est.)
-     - -3.80
-     - repaired at global routing (+0.001 before the reroute and diodes)
+       threads), antenna step (4 rounds, 243 diodes, 1 h 38 min), two ECO
+       rounds (1,939 and 152 nets rerouted), GDS, full sign-off (SIGNOFF
+       OPEN: clocks, electrical) and own checks
+     - 49,352 placed; utilization 47.1% placed, 52.6% final
+     - +0.101 signed off (func, ss); +2.512 at tt, +3.323 at ff; SRAM
+       read path +0.114 (est.)
+     - 0 signed off
+     - +0.450 / +0.173 / +0.079 (ss / tt / ff) signed off, func
      - 86 (3D)
-     - router 0 after iteration 28; 157 nets over the antenna ratio
-     -
+     - router 0 after each ECO round; sign-off routing, DRC and LVS pass
+     - 451,146 (sign-off cell area)
 
    * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)
      - 1e7de53 (RTL 3be7d31)

@@ -203,3 +203,37 @@ buffers beside drivers, 5 cells resized for setup and 5 hold buffers added
 (setup +0.10, hold +0.08 ns before the reroute). 152 nets were rerouted,
 1,661 violations to 0 in 8 iterations, and no net was over the antenna
 ratio. Rounds 3 and 4 were not run.
+
+Sign-off of the second round's layout (``make final`` and ``make signoff``
+at commit f2fe3ac, 07:55 to 08:08 for the sign-off, 8 threads):
+``SIGNOFF FAIL`` without the pending rows, ``OPEN`` with them (checked with
+``--only electrical,clocks``); 27 passed, crossings now among them.
+
+- electrical: the 77 pins of the first round are mended; one pin is left,
+  bank 0 ``addr1[3]`` at 0.04002 ns against the SRAM view's 0.04 ns at ss
+  (both modes), whose tie cell stands away from it (the tie-cell step of
+  the fourth round was not run).
+- clocks: clock slew at tt 166.94 ps at the same 4 pins as after the first
+  round.
+
+Setup +0.101 / +2.512 / +3.323 ns and hold +0.450 / +0.173 / +0.079 ns
+(func, ss / tt / ff); shift setup +3.485 / +5.514 / +6.410 ns and hold
++0.264 / +0.139 / +0.079 ns; 0 DRC, routing, antennas and LVS clean;
+49,352 cells, 451,146 um2 of cell area, 2,675,804 um of wire, 425,760
+vias; power 110.21 mW on the workload at tt, static drop 0.77% (est.).
+Own checks: scan shift (8 chains, 1,247 cycles), four-state, reset race
+and floorplan passed (utilization 52.6% on this layout, 47.1% placed).
+Clock targets: the SRAM read path at ss reads +0.114 ns (est., bank 7
+``dout0[1]`` to ``quarters[1].quarter_data[33]``); ``clk_smp`` 2.996 to
+3.536 ns at ss (skew 0.540 ns), 1.696 to 2.002 ns at tt (0.306 ns), 1.137
+to 1.355 ns at ff (0.218 ns), so only the insertion at ss is missed, by
+0.036 ns; ``clk_lnk`` 1.650 to 1.743 ns at ss (skew 0.093 ns); SRAM input
+hold at ss +0.543 ns at least (est., bank 4 ``din0[19]``); 25 hold
+buffers (0.06% of cell area).
+
+The clock slew at tt comes from ``quarters[3].quarter_data[154]``, one of
+two flops on the ``sdlclkp_4`` gate copy ``quarters[3].u_gate.u_gate_copy_64``,
+which stands beside the other flop, 100 um east and 125 um south of this
+one; the ECO keeps clock gates at their size and moves no register, so
+none of its rounds can mend it. The layout picture above is this layout's
+GDS (``make picture``).

@@ -9,64 +9,72 @@ at 100 MHz (`clk_lnk`). It is one hard block, `pelite_bpc`, in sky130hd
 with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, full scan and clock
 gating.
 
-![Band layout](runs/route_band_final.png)
+![Layout of run tap_leaf](runs/tap_leaf_final.png)
 
-*GDS of run route_band, seventh pass with the ECO rounds, at commit
-5c8b695 (`make picture`).*
+*GDS of run tap_leaf after its second ECO round, layout of commit 5eabf71
+(`make route ECO_ROUNDS=2`, `make picture`).*
 
-**The design is not signed off.** The sign-off command passes on the best
-layout (route_band, commit 5c8b695) and on release 1.0 (`make signoff` in
-a clean clone of commit 0120b9f), but that layout misses the `clk_smp`
-insertion and skew targets of our own scripts, and it was built from RTL
-whose `rst_smp_n` could put a stale FIFO word on `m_axis` and timed the
-SRAM read path with an access too short for ss. The RTL is mended (commit
-3be7d31) and the read path is now timed with the access at ss taken at 2.2
-times the typical view (commit 1e7de53). A layout of both (run
-reset_edge) stopped in detailed routing, and a second one (run tap_leaf,
-commit 9e9d257: each `clk0` leaf on a first-level driver of its own, the
-router's hotspot under the placement blockage, detailed routing and its
-antenna rounds saved apart) routed to 0 violations in 1 h 28 min;
-neither has its ECO or sign-off yet. The misses stand
-in `signoff/pending`.
+**The design is not signed off.** The layout of the mended RTL (commit
+3be7d31, `rst_smp_n` clears the smp side at a clock edge) with the SRAM
+read path timed at ss with the access at 2.2 times the typical view
+(commit 1e7de53) is routed and through two ECO rounds (run tap_leaf,
+layout of commit 5eabf71 built as `make route ECO_ROUNDS=2`). On it the
+sign-off command ends `SIGNOFF OPEN` (27 passed; clocks and electrical
+fail, both listed in `signoff/pending`): clock slew at tt is 166.94 ps
+against 150 ps at 4 of 6,851 clock pins, and one SRAM `addr1` pin is
+0.02 ps over its 0.04 ns slew limit at ss. Setup and hold are met at every
+corner in both modes, and the SRAM read path has +0.114 ns at ss (est.).
+Our clock-target script still misses the `clk_smp` insertion at ss by
+0.036 ns. Release 1.0 (layout route_band, RTL before 3be7d31, old SRAM
+derate) remains the last layout with `SIGNOFF PASS`.
 
 ## Targets and results
 
-Figures come from the commits in the table. Run route_band means its
-seventh pass with the ECO rounds. SRAM figures rest on the typical view
-(est.).
+Figures come from the runs and commits in the table. Run tap_leaf means
+its layout after the second ECO round (commit 5eabf71, `make route
+ECO_ROUNDS=2`; sign-off at commit f2fe3ac). Run route_band means its
+seventh pass with the ECO rounds (release 1.0's layout). SRAM figures rest
+on the typical view (est.).
 
 | Target | Limit | Figure | Run | Commit |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 29 passed | route_band; release_1_0 | 5c8b695; 0120b9f |
-| Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | route_band | 5c8b695 |
-| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (51.5% on the final layout of route_band, reported) | tap_leaf; route_band | 9e9d257; 5c8b695 |
-| Routing, antennas, DRC, LVS | clean | clean | route_band | 5c8b695 |
-| Setup, func, ss / tt / ff | ≥ 0 | +0.172 / +2.398 / +3.284 ns, with the SRAM at 1.10 × typical at ss | route_band | 5c8b695 |
-| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | -0.247 ns (est.) on the global route, not yet routed (-0.045 ns after the tree) | tap_leaf | 9e9d257 |
-| Hold, func, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.070 ns | route_band | 5c8b695 |
-| Hold, shift, ss / tt / ff | ≥ 0 | +0.283 / +0.117 / +0.059 ns | route_band | 5c8b695 |
-| Slew, capacitance | no pin over | none over at any corner | route_band | 5c8b695 |
-| SRAM `dout0` load | ≤ 27.6 fF | none over | route_band | 5c8b695 |
-| Clock slew at registers, tt | ≤ 150 ps | 138.9 ps | route_band | 5c8b695 |
-| Port skew, `clk_smp`, ss | ≤ 0.5 ns | 0.111 ns | route_band | 5c8b695 |
-| Insertion, `clk_smp`, ss / tt / ff | ≤ 3.5 ns | 4.633 / 2.621 / 1.706 ns, **missed**; balanced tree, routed before the ECO: 3.641 / 2.032 / 1.358 ns | route_band; balanced_tree | 5c8b695; ff16575 |
-| Insertion, `clk_lnk`, ss / tt / ff | ≤ 3.0 ns | 1.683 / 0.951 / 0.631 ns | route_band | 5c8b695 |
-| Skew, `clk_smp`, ss / tt / ff | ≤ 0.6 ns | 1.646 / 0.948 / 0.595 ns, **missed**; balanced tree, routed before the ECO: 0.553 / 0.286 / 0.183 ns | route_band; balanced_tree | 5c8b695; ff16575 |
-| Skew, `clk_lnk`, ss / tt / ff | ≤ 0.6 ns | 0.106 / 0.066 / 0.042 ns | route_band | 5c8b695 |
-| Shift mode, `scan_clk`, ss | reported | 4.933 ns (`clk_smp` tree), 2.240 ns (`clk_lnk` tree) | route_band | 5c8b695 |
-| Hold buffers | < 8% of cell area | 1.66% (733 cells) | route_band | 5c8b695 |
-| SRAM input hold, ss | reported | +0.446 ns (est.) | route_band | 5c8b695 |
-| Static IR drop | ≤ 3% per rail | 0.78% (est.) | route_band | 5c8b695 |
-| Power, workload, tt | reported | 107.67 mW | route_band | 5c8b695 |
-| Input stalls, workload | 0 over ≥ 512 blocks | 0 over 768 | bench, in the sign-off | 5c8b695 |
-| Last read to first FIFO word | ≤ 10 cycles | assertion holds | bench, in the sign-off | 5c8b695 |
-| Bench on both netlists | passes | passes | route_band | 5c8b695 |
-| Scan shift, every chain | passes | 8 chains, 1,247 cycles | route_band | 5c8b695 |
-| Four-state after reset, RTL | no unknown output | passes | route_band | 5c8b695 |
+| Sign-off command | SIGNOFF PASS | OPEN, 27 passed; clocks and electrical fail, listed in `signoff/pending` (release 1.0: PASS, 29 passed) | tap_leaf; release_1_0 | 5eabf71; f2fe3ac; 0120b9f |
+| Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | tap_leaf | 5eabf71; f2fe3ac |
+| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (52.6% on the final layout, reported) | tap_leaf | 9e9d257; 5eabf71 |
+| Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 5eabf71; f2fe3ac |
+| Setup, func, ss / tt / ff | ≥ 0 | +0.101 / +2.512 / +3.323 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Setup, shift, ss / tt / ff | ≥ 0 | +3.485 / +5.514 / +6.410 ns | tap_leaf | 5eabf71; f2fe3ac |
+| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.114 ns (est.), bank 7 `dout0[1]` | tap_leaf | 5eabf71; f2fe3ac |
+| Hold, func, ss / tt / ff | ≥ 0 | +0.450 / +0.173 / +0.079 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Hold, shift, ss / tt / ff | ≥ 0 | +0.264 / +0.139 / +0.079 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Slew, capacitance | no pin over | capacitance none over; slew: bank 0 `addr1[3]` 0.04002 ns at ss against the SRAM view's 0.04 ns, **missed** (after the first ECO round: 77 pins, up to 1.334 ns) | tap_leaf | 5eabf71; f2fe3ac |
+| SRAM `dout0` load | ≤ 27.6 fF | none over (11.38 fF the most) | tap_leaf | 5eabf71; f2fe3ac |
+| Clock slew at registers, tt | ≤ 150 ps | 166.94 ps at 4 of 6,851 pins, **missed** | tap_leaf | 5eabf71; f2fe3ac |
+| Port skew, `clk_smp`, ss | ≤ 0.5 ns | 0.236 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Insertion, `clk_smp`, ss / tt / ff | ≤ 3.5 ns | 3.536 / 2.002 / 1.355 ns, **missed** at ss by 0.036 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Insertion, `clk_lnk`, ss / tt / ff | ≤ 3.0 ns | 1.743 / 0.984 / 0.653 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Skew, `clk_smp`, ss / tt / ff | ≤ 0.6 ns | 0.540 / 0.306 / 0.218 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Skew, `clk_lnk`, ss / tt / ff | ≤ 0.6 ns | 0.093 / 0.060 / 0.040 ns | tap_leaf | 5eabf71; f2fe3ac |
+| Shift mode, `scan_clk`, ss | reported | 3.996 ns (`clk_smp` tree), 2.354 ns (`clk_lnk` tree) | tap_leaf | 5eabf71; f2fe3ac |
+| Hold buffers | < 8% of cell area | 0.06% (25 cells) | tap_leaf | 5eabf71; f2fe3ac |
+| SRAM input hold, ss | reported | +0.543 ns (est.), bank 4 `din0[19]` | tap_leaf | 5eabf71; f2fe3ac |
+| Static IR drop | ≤ 3% per rail | 0.77% (est.) | tap_leaf | 5eabf71; f2fe3ac |
+| Power, workload, tt | reported | 110.21 mW | tap_leaf | 5eabf71; f2fe3ac |
+| Input stalls, workload | 0 over ≥ 512 blocks | 0 over 768 | bench, in the sign-off | f2fe3ac |
+| Last read to first FIFO word | ≤ 10 cycles | assertion holds | bench, in the sign-off | f2fe3ac |
+| Bench on both netlists | passes | passes | tap_leaf | 5eabf71; f2fe3ac |
+| Scan shift, every chain | passes | 8 chains, 1,247 cycles | tap_leaf | 5eabf71; f2fe3ac |
+| Four-state after reset, RTL | no unknown output | passes | tap_leaf | 5eabf71; f2fe3ac |
+| Reset race, RTL | passes | 10 seeds | tap_leaf | 5eabf71; f2fe3ac |
 | Proofs of mutants M1, M2 | pass | pass | release_1_0 | 0120b9f |
-| Coverage, lines and branches | 90% | 100% | coverage check | e0fb1a5 |
-| Mutants killed, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | mutants check | e0fb1a5 |
-| Cells | near 34,000, at most 68,000 | 38,656 | synth_lanes3 | 7d0b7c9 |
+| Coverage, lines and branches | 90% | 100% | coverage, in the sign-off | f2fe3ac |
+| Mutants killed, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | mutants, in the sign-off | f2fe3ac |
+| Cells | near 34,000, at most 68,000 | 38,996 (synthesis) | tap_leaf | f2fe3ac |
+
+Release 1.0's layout (route_band) read, with the RTL before 3be7d31 and the
+SRAM at 1.10 times typical at ss: setup +0.172 ns at ss, hold +0.070 ns at
+ff, `clk_smp` insertion 4.633 ns and skew 1.646 ns at ss (both missed),
+clock slew 138.9 ps at tt (run records route_band and release_1_0).
 
 ## Closed and open
 
@@ -74,27 +82,34 @@ seventh pass with the ECO rounds. SRAM figures rest on the typical view
 NAND-pair clock select (commit c0b293c) and for the reset of the smp side
 on a clock edge (commit 3be7d31), passes its testbench, coverage, the
 reset race testbench (`make check-race`, which fails on the RTL before
-3be7d31), the four-state simulation and the ingest proof. The band
-floorplan routes. The placed design meets the utilization target (47.1%,
-run tap_leaf). Every check of the sign-off command passes on the best
-layout and on release 1.0, whose hand-off views are built and read back.
+3be7d31), the four-state simulation and the ingest proof. The layout of
+that RTL with the SRAM read path timed at ss with the access at 2.2 times
+the typical view is routed clean (run tap_leaf): setup and hold are met at
+every corner in both modes, the read path has +0.114 ns at ss (est.),
+`clk_smp` skew is met at every corner, and every check of the sign-off
+command passes on it but clocks and electrical. The placed design meets
+the utilization target (47.1%).
 
-**Open.** No layout of the mended RTL and the read path timed with the
-access at ss taken at 2.2 times the typical view has been routed to the
-end. Run reset_edge stopped in detailed routing at 46 violations. Run
-tap_leaf (commit 9e9d257) reads, on its global route, -0.247 ns on the
-read path at ss (est.) and `clk_smp` 3.042 to 3.527 ns (skew 0.486 ns),
-and its detailed route has 0 violations after 29 iterations (run
-reset_edge's stopped at 46 after 39); of two antenna rounds, the first
-rerouted to 0 and the second stopped with the session, so its ECO, final
-layout and sign-off are not made. The ECO's new first step, which sizes each `clk0`
-leaf again on the extraction (commit 728b14a), moved that read path from
--0.129 to +0.047 ns when tried on this global route's estimate read back
-as SPEF (est.); it has not yet run on a routed layout. The best signed-off layout is still route_band's, with the old
-RTL and the old SRAM derate. The balanced tree missed the tree-stage
-limit of 3.2 ns in three attempts (run balanced_tree). The detailed router
-does not always repeat after the ECO's second round. Run records
-tap_leaf, reset_edge and balanced_tree and the History of the band layout give the
+**Open.** On run tap_leaf's layout:
+
+- Clock slew at tt is 166.94 ps against 150 ps at 4 of 6,851 clock pins;
+  the worst is a flop 225 um (Manhattan) from the clock-gate copy that
+  drives it and one other flop. The ECO keeps clock gates at their size
+  and moves no register, so no ECO round mends it yet.
+- One SRAM pin (bank 0 `addr1[3]`) has 0.04002 ns of slew at ss against
+  the view's 0.04 ns. The ECO step that moves the banks' tie cells to
+  their pins runs from the fourth round, and this layout had two.
+- `clk_smp` insertion at ss is 3.536 ns against 3.5 ns (our clock-target
+  script).
+- Hand-off views, the hold report and the port latency table are still
+  release 1.0's; they are not rebuilt for this layout.
+
+The sign-off command therefore ends `SIGNOFF OPEN`, and release 1.0
+(route_band) is still the last layout with `SIGNOFF PASS`. The layout
+was built as `make route ECO_ROUNDS=2` (the first two of the four ECO
+rounds, for time); a plain `make route` runs all four. The detailed
+router does not always repeat after an ECO round. Run records tap_leaf,
+reset_edge and balanced_tree and the History of the band layout give the
 details.
 
 ## Building and testing
@@ -110,7 +125,8 @@ It runs the model's unit tests and the reset race testbench, then `signoff run s
 check-floorplan`, then `make early`.
 
 Stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
-(detailed routing, antenna rounds and ECO rounds, each step saved) and
+(detailed routing, antenna rounds and ECO rounds, each step saved;
+`ECO_ROUNDS` names the rounds after the first, `2 3 4` unless set) and
 `final`. `make signoff` builds everything to GDS
 and runs the sign-off command and our checks (`check-scan`,
 `check-fourstate`, `check-race`, `check-clock`, `check-floorplan`, `check-proofs`).
