@@ -646,6 +646,12 @@ Known limits
   the timing views and the hand-off check that a path through an SRAM
   sets, and the static drop (6 mW in each SRAM, the logic's power from the
   workload's activity) are therefore estimates.
+- The worst SRAM read path at ss (the half-cycle path from ``clk0``
+  through ``dout0`` into the block buffer), timed with the access at 2.2
+  times the typical view, has +0.114 ns (est.) on the layout of the
+  mended RTL (run tap_leaf), which is not yet signed off. The views of
+  this release were timed with the access at 1.10 times the typical view
+  and have not been timed again.
 - The port constraints rest on the measured latency of one reference
   register for each clock at each corner, so they hold for the layout that
   they were written from and must be written again after any change to it.
