@@ -19,8 +19,9 @@ gating.
 read path timed at ss with the access at 2.2 times the typical view
 (commit 1e7de53) is routed and through two ECO rounds (run tap_leaf,
 layout of commit 5eabf71 built as `make route ECO_ROUNDS=2`). On it the
-sign-off command ends `SIGNOFF OPEN` (27 passed; clocks and electrical
-fail, both listed in `signoff/pending`): clock slew at tt is 166.94 ps
+full sign-off run (commit f2fe3ac) passed 27 checks and failed clocks and
+electrical, whose items now stand in `signoff/pending` (a run of those two
+checks then ends `SIGNOFF OPEN`): clock slew at tt is 166.94 ps
 against 150 ps at 4 of 6,851 clock pins, and one SRAM `addr1` pin is
 0.02 ps over its 0.04 ns slew limit at ss. Setup and hold are met at every
 corner in both modes, and the SRAM read path has +0.114 ns at ss (est.).
@@ -38,7 +39,7 @@ on the typical view (est.).
 
 | Target | Limit | Figure | Run | Commit |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | OPEN, 27 passed; clocks and electrical fail, listed in `signoff/pending` (release 1.0: PASS, 29 passed) | tap_leaf; release_1_0 | 5eabf71; f2fe3ac; 0120b9f |
+| Sign-off command | SIGNOFF PASS | 27 passed; clocks and electrical fail, now listed in `signoff/pending` (OPEN) (release 1.0: PASS, 29 passed) | tap_leaf; release_1_0 | 5eabf71; f2fe3ac; 0120b9f |
 | Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | tap_leaf | 5eabf71; f2fe3ac |
 | Utilization, placed design | 46 ± 2% | 47.1%, held in CI (52.6% on the final layout, reported) | tap_leaf | 9e9d257; 5eabf71 |
 | Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 5eabf71; f2fe3ac |
@@ -104,7 +105,7 @@ the utilization target (47.1%).
 - Hand-off views, the hold report and the port latency table are still
   release 1.0's; they are not rebuilt for this layout.
 
-The sign-off command therefore ends `SIGNOFF OPEN`, and release 1.0
+The sign-off command therefore ends `SIGNOFF OPEN` at best, and release 1.0
 (route_band) is still the last layout with `SIGNOFF PASS`. The layout
 was built as `make route ECO_ROUNDS=2` (the first two of the four ECO
 rounds, for time); a plain `make route` runs all four. The detailed
