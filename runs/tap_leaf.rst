@@ -221,8 +221,11 @@ Setup +0.101 / +2.512 / +3.323 ns and hold +0.450 / +0.173 / +0.079 ns
 +0.264 / +0.139 / +0.079 ns; 0 DRC, routing, antennas and LVS clean;
 49,352 cells, 451,146 um2 of cell area, 2,675,804 um of wire, 425,760
 vias; power 110.21 mW on the workload at tt, static drop 0.77% (est.).
-Own checks: scan shift (8 chains, 1,247 cycles), four-state, reset race
-and floorplan passed (utilization 52.6% on this layout, 47.1% placed).
+Own checks: scan shift (8 chains, 1,247 cycles), four-state, reset race,
+floorplan (utilization 52.6% on this layout, 47.1% placed) and the three
+proofs (clock select, ingest fill reset, packer first room; the last
+16 min of abc pdr) passed; ``make signoff`` exits 1 on the sign-off's
+verdict and the clock targets.
 Clock targets: the SRAM read path at ss reads +0.114 ns (est., bank 7
 ``dout0[1]`` to ``quarters[1].quarter_data[33]``); ``clk_smp`` 2.996 to
 3.536 ns at ss (skew 0.540 ns), 1.696 to 2.002 ns at tt (0.306 ns), 1.137

@@ -67,7 +67,7 @@ on the typical view (est.).
 | Scan shift, every chain | passes | 8 chains, 1,247 cycles | tap_leaf | 5eabf71; f2fe3ac |
 | Four-state after reset, RTL | no unknown output | passes | tap_leaf | 5eabf71; f2fe3ac |
 | Reset race, RTL | passes | 10 seeds | tap_leaf | 5eabf71; f2fe3ac |
-| Proofs of mutants M1, M2 | pass | pass | release_1_0 | 0120b9f |
+| Proofs of mutants M1, M2, clock select | pass | pass | tap_leaf (`make check-proofs`) | f2fe3ac |
 | Coverage, lines and branches | 90% | 100% | coverage, in the sign-off | f2fe3ac |
 | Mutants killed, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | mutants, in the sign-off | f2fe3ac |
 | Cells | near 34,000, at most 68,000 | 38,996 (synthesis) | tap_leaf | f2fe3ac |
