@@ -66,7 +66,7 @@ DRT_INPUTS = flow/config.mk flow/backend.mk flow/route.mk flow/tie_padding.tcl f
 ANTENNA_INPUTS = flow/config.mk flow/route.mk flow/pin_escape.tcl flow/antenna_rounds.tcl
 ECO_INPUTS = flow/config.mk flow/backend.mk flow/eco_extract.tcl flow/eco.tcl flow/tie_padding.tcl \
 	flow/pin_escape.tcl flow/slew_repair.tcl flow/eco_guides.tcl flow/eco_round.tcl flow/eco_reroute.tcl \
-	flow/sram_leaves.tcl
+	flow/sram_leaves.tcl flow/eco_final.tcl
 FINAL_INPUTS = flow/config.mk flow/backend.mk flow/finish.mk
 
 $(STAMPS)/synth.sum: INPUTS = $(SYNTH_INPUTS)
@@ -133,8 +133,11 @@ $(STAMPS)/antenna.done: $(STAMPS)/drt.done $(STAMPS)/antenna.sum
 # The timing ECO repairs on extracted parasitics and reroutes what it
 # touched, before fill: a first round on the detailed route's extraction,
 # then the later rounds (ECO_ROUNDS), each on the extraction of the round
-# before.
-ECO_ROUNDS ?= 2 3 4
+# before, and the last stage (eco_final.tcl: tie cells to the banks' pins,
+# gate copies for far registers), whose extraction reports the slack. Run
+# tap_leaf's layout took the first two rounds; rounds 3 and 4 serve
+# layouts that those leave short of setup or slew.
+ECO_ROUNDS ?= 2
 $(STAMPS)/route.done: $(STAMPS)/antenna.done $(STAMPS)/route.sum
 	cp $(RESULTS)/5_2_route_before_eco.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_SPEF=5_2_eco
@@ -146,6 +149,9 @@ $(STAMPS)/route.done: $(STAMPS)/antenna.done $(STAMPS)/route.sum
 	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco$${round}_report \
 	    ECO_SPEF=5_2_after_eco$$round ECO_REPORT=1 || exit 1; \
 	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_final_report \
+	  ECO_SPEF=5_2_after_eco_final ECO_REPORT=1
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

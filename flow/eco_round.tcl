@@ -48,10 +48,8 @@ slew_repair::size 0.70 3
 set min_path [expr {$round >= 4 ? 400 : 600}]
 slew_repair::repeaters 0.70 $min_path sky130_fd_sc_hd__buf_16 "" path
 slew_repair::buffer_drivers 0.70 600 0.1 sky130_fd_sc_hd__buf_8
-# From the fourth round on, the banks' tie cells go to their pins.
-if {$round >= 4} {
-  slew_repair::tie_cells 20
-}
+# The banks' tie cells go to their pins in the last ECO stage
+# (eco_final.tcl).
 
 # Setup by sizing and pin swaps, with 0.1 ns of margin; hold at ff with
 # 0.08 ns, since hold at tt, which this session does not load, read 0.01 ns

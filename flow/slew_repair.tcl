@@ -634,4 +634,130 @@ namespace eval slew_repair {
     global_connect
     utl::info FLW 998 "Slew: $added repeaters on long nets."
   }
+  # The source of a net behind its buffers: the first driver that is not a
+  # buffer, or the port
+  proc source {net} {
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} {
+        foreach bterm [$net getBTerms] { return "port:[$bterm getName]" }
+        return "net:[$net getName]"
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+        return "pin:[$inst getName]/[[$driver getMTerm] getName]"
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  # The net of the nearest gate-copy pin to (x, y) whose net has the given
+  # source; the given copy's own net where none is nearer
+  proc nearest_source_net {copy pin x y} {
+    set block [ord::get_db_block]
+    set best [[$copy findITerm $pin] getNet]
+    set source [source $best]
+    lassign [centre [$copy findITerm $pin]] bx by
+    set reach [expr {abs($bx - $x) + abs($by - $y)}]
+    foreach inst [$block getInsts] {
+      if {![string match *sdlclkp* [[$inst getMaster] getName]]} { continue }
+      if {[string match *_split_* [$inst getName]]} { continue }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      lassign [centre $iterm] px py
+      set d [expr {abs($px - $x) + abs($py - $y)}]
+      if {$d >= $reach} { continue }
+      if {[source $net] ne $source} { continue }
+      set best $net
+      set reach $d
+    }
+    return $best
+  }
+  # Gate copies over a long span: a clock-gate copy (sdlclkp) whose register
+  # lies more than a distance (um) from it gets a new copy beside that
+  # register, on the same clock net, and the registers and antenna diodes nearer the far register than the old copy
+  # go to the new copy's output. The tree stage's sets stop halving below
+  # four registers (cts.tcl, copy_span), so two registers of a copy can lie
+  # far apart: on run tap_leaf the copy u_gate_copy_64 of the block buffer's
+  # fourth quarter drove two registers 225 um apart, and its edge read
+  # 166.94 ps at tt against the sign-off's 150 ps. A copy has the function
+  # of its gate, so the registers keep their clock; the old and the new copy
+  # hang on the same first-level net. The enable (GATE) and scan enable (SCE)
+  # reach the copies through buffer trees, so the new copy takes each from
+  # the nearest other copy whose net has the same source behind its buffers:
+  # hung on the old copy's own nets, the new copies of run tap_leaf's first
+  # try stretched two of them by up to 250 um, and a scan-enable net of 51
+  # pins read 1.11 ns against 0.75 ns at ss. Returns the number of copies
+  # added.
+  proc split_gate_copies {distance} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set limit [expr {$distance * $micron}]
+    set added 0
+    foreach copy [$block getInsts] {
+      if {![string match *sdlclkp* [[$copy getMaster] getName]]} { continue }
+      set out [[$copy findITerm GCLK] getNet]
+      if {$out eq "NULL"} { continue }
+      lassign [centre [$copy findITerm GCLK]] cx cy
+      set far ""
+      set flops {}
+      set diodes {}
+      foreach iterm [$out getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [centre $iterm] x y
+        set reach [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+          lappend diodes [list $iterm $x $y]
+          continue
+        }
+        lappend flops [list $iterm $x $y]
+        if {$reach > $limit && ($far eq "" || $reach > [lindex $far 3])} {
+          set far [list $iterm $x $y $reach]
+        }
+      }
+      if {$far eq ""} { continue }
+      lassign $far far_iterm fx fy reach
+      # Registers and diodes nearer the far register than the copy move.
+      set moving {}
+      foreach item [concat $flops $diodes] {
+        lassign $item iterm x y
+        if {abs($x - $fx) + abs($y - $fy) < abs($x - $cx) + abs($y - $cy)} {
+          lappend moving $iterm
+        }
+      }
+      set index 1
+      while {[$block findInst "[$copy getName]_split_$index"] ne "NULL"} { incr index }
+      set name "[$copy getName]_split_$index"
+      set split [odb::dbInst_create $block [$copy getMaster] $name]
+      [$split findITerm CLK] connect [[$copy findITerm CLK] getNet]
+      foreach pin {GATE SCE} {
+        set own [[$copy findITerm $pin] getNet]
+        set chosen [nearest_source_net $copy $pin $fx $fy]
+        [$split findITerm $pin] connect $chosen
+        utl::info FLW 1024 [format "Gate copy: %s/%s on net %s (source %s)." \
+          [string map {\\ {}} $name] $pin [$chosen getName] [source $own]]
+      }
+      set net [odb::dbNet_create $block "[$out getName]_split_$index"]
+      $net setSigType CLOCK
+      [$split findITerm GCLK] connect $net
+      set far_inst [$far_iterm getInst]
+      lassign [$far_inst getLocation] x y
+      $split setLocation $x $y
+      $split setPlacementStatus PLACED
+      foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added
+      utl::info FLW 1022 [format "Gate copy: %s %.0f um from %s, %d of its pins moved to the new copy %s." \
+        [name $copy] [expr {$reach / double($micron)}] [name $far_inst] [llength $moving] [string map {\\ {}} $name]]
+    }
+    global_connect
+    utl::info FLW 1023 "Gate copy: $added copies added for registers over $distance um from their copy."
+    return $added
+  }
 }

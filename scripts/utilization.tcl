@@ -144,10 +144,11 @@ foreach inst [$block getInsts] {
   }
 
   # Added since placement, by kind
-  # The ECO's clock stages (clock_smp_split_*, clock_smp_skew_*) are named
-  # like the tree's, so they are matched first.
+  # The ECO's clock stages (clock_smp_split_*, clock_smp_skew_*) and gate
+  # copies (*_copy_<n>_split_<n>) are named like the tree's, so they are
+  # matched first.
   set plain [string map {\\ {}} $name]
-  if {[regexp {^(slew|eco)|^clock_smp_(split|skew)_} $plain]} {
+  if {[regexp {^(slew|eco)|^clock_smp_(split|skew)_|_split_[0-9]+$} $plain]} {
     set kind eco
   } elseif {[regexp {^clock_(smp|port)_|^clkbuf_|^clkload|_copy_} $plain]} {
     set kind clock
