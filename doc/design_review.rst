@@ -323,9 +323,10 @@ measured, and its routed layout is not yet. The clock-target script is
        before the ECO it reads 3.641, 2.032 and 1.358 ns at ss, tt and ff
        with skews of 0.553, 0.286 and 0.183 ns. Run tap_leaf's final
        layout (the same tree with the ``clk0`` leaves of C4, two ECO
-       rounds) reads 3.536, 2.002 and 1.355 ns with skews of 0.540, 0.306
-       and 0.218 ns, so skew is met and the insertion at ss is 0.036 ns
-       over. Open at ss, in ``signoff/pending``.
+       rounds and the last ECO stage) reads 3.535, 2.001 and 1.355 ns
+       with skews of 0.547, 0.305 and 0.218 ns, so skew is met and the
+       insertion at ss is 0.035 ns over. Open at ss, in
+       ``signoff/pending``.
    * - C2
      - A gate copy with 16 clock pins and 0.27 mm of wire gives a 0.22 ns
        edge at tt, against the sign-off's 150 ps at register clock pins, on
@@ -338,10 +339,13 @@ measured, and its routed layout is not yet. The clock-target script is
        edges at most 0.143 ns at tt on the global route (0.184 ns with
        copies spread over 80 um, which was not taken), and 0.154 ns at tt
        on the routed layout before the ECO, behind a copy with three pins
-       and 0.054 pF of routed wire. On run tap_leaf's final layout the
-       sign-off's clock slew check reads 166.94 ps at tt at 4 of 6,851
-       pins, the worst behind a copy whose two flops stand 225 um apart
-       (Manhattan, 0.050 pF on the net); open, in ``signoff/pending``.
+       and 0.054 pF of routed wire. The tree stage's sets stop
+       halving below four registers, so two or three registers of a copy
+       can stand 120 to 233 um apart; the last ECO stage
+       (``flow/eco_final.tcl``) puts a new copy beside each register over
+       120 um from its copy (6 copies on run tap_leaf). On run tap_leaf's
+       final layout the sign-off's clock slew check reads 138.75 ps at
+       tt (sign-off passed).
    * - C3
      - The SRAM launches ``dout0`` on the falling edge, and a ``mux2_8``
        root falls 0.3 ns slower than it rises at ss, so the low phase at
@@ -355,7 +359,7 @@ measured, and its routed layout is not yet. The clock-target script is
      - proof that the new select equals the old mux's function
        (``tests/formal/clock_select_function.sby``); on run tap_leaf's final
        layout the worst SRAM read path at ss, with the access at 2.2 times
-       the typical view, has +0.114 ns (est., clock-target script).
+       the typical view, has +0.071 ns (est., clock-target script).
    * - C4
      - A ``clk0`` leaf fed straight from an inverting tap has one stage
        fewer than the flops on the same tap, and leads them by 0.55 to
@@ -375,8 +379,8 @@ measured, and its routed layout is not yet. The clock-target script is
        input hold of +0.225 ns at ss and +0.068 ns at ff on the global
        route (est.). Run tap_leaf: the ECO's first step sized each leaf
        again on the extraction, and on the final layout SRAM input hold at
-       ss is +0.543 ns at least (est.) and the read path +0.114 ns (est.);
-       the hold report is not yet rebuilt for that layout.
+       ss is +0.544 ns at least (est.) and the read path +0.071 ns (est.),
+       clock-target script.
    * - C5
      - The 20 µm corner strip is 10 µm of core margin without rows and
        N3's 10 µm back clearance, a keep-out, so root cells placed there

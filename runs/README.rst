@@ -336,21 +336,23 @@ uncertainties, on ideal clocks before the clock tree.
      - 441,109 (sign-off cell area)
 
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
-     - 9e9d257 (RTL 3be7d31) to the detailed route; antenna step, ECO and
-       final layout at 5eabf71 (``make route ECO_ROUNDS=2``); sign-off at
-       f2fe3ac
+     - 9e9d257 (RTL 3be7d31) to the detailed route; antenna step and two
+       ECO rounds at 5eabf71, whose sign-off at f2fe3ac was OPEN (clocks,
+       electrical); last ECO stage and final layout at 6e73010; sign-off
+       and hand-off at 10f3315
      - detailed route (0 violations after 29 iterations, 1 h 28 min at 12
        threads), antenna step (4 rounds, 243 diodes, 1 h 38 min), two ECO
-       rounds (1,939 and 152 nets rerouted), GDS, full sign-off (SIGNOFF
-       OPEN: clocks, electrical) and own checks
-     - 49,352 placed; utilization 47.1% placed, 52.6% final
-     - +0.101 signed off (func, ss); +2.512 at tt, +3.323 at ff; SRAM
-       read path +0.114 (est.)
+       rounds (1,939 and 152 nets rerouted), last ECO stage (42 tie cells
+       to their pins, 6 gate copies added, 70 nets rerouted), GDS, full
+       sign-off (SIGNOFF PASS, 29 passed), own checks and hand-off
+     - 49,358 placed; utilization 47.1% placed, 52.6% final
+     - +0.069 signed off (func, ss); +2.511 at tt, +3.323 at ff; SRAM
+       read path +0.071 (est.)
      - 0 signed off
-     - +0.450 / +0.173 / +0.079 (ss / tt / ff) signed off, func
+     - +0.450 / +0.173 / +0.080 (ss / tt / ff) signed off, func
      - 86 (3D)
-     - router 0 after each ECO round; sign-off routing, DRC and LVS pass
-     - 451,146 (sign-off cell area)
+     - router 0 after each ECO step; sign-off routing, DRC and LVS pass
+     - 451,282 (sign-off cell area)
 
    * - reset_edge (reset on a clock edge, SRAM at 2.2 x typical at ss)
      - 1e7de53 (RTL 3be7d31)
@@ -453,15 +455,15 @@ band, with the tree-stage trials), route_band (global and detailed routing
 on the band, the ECO rounds and the sign-off of the best layout),
 release_1_0 (the release runs), balanced_tree (the balanced clk_smp
 tree and its route), reset_edge (the reset on a clock edge and the SRAM
-read path at ss), tap_leaf (the clk0 leaves' own drivers and the router's
-hotspot) and placement_buffers (the buffers that
+read path at ss), tap_leaf (the clk0 leaves' own drivers, the router's hotspot, the ECO
+rounds and the last ECO stage, and the signed-off layout) and placement_buffers (the buffers that
 placement adds, by the nets they drive). The History of the band layout
 keeps how the best layout and release 1.0 were built, every figure that
 each target has reached, and the closed and open items with their causes.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``) and holds the main figures of the sign-off run of
-``route_band``, seventh pass, ECO rounds (``SIGNOFF PASS``, run in the
-checkout at commit 5c8b695 on the layout built in the scratch checkouts),
-against which later runs are compared. Until that run it held those of
-``route_spine``.
+``tap_leaf`` after its last ECO stage (``SIGNOFF PASS``, commit 10f3315),
+against which later runs are compared. Before it held those of
+``route_band``, seventh pass, ECO rounds (release 1.0's layout), and
+before that those of ``route_spine``.

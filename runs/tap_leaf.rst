@@ -240,3 +240,73 @@ which stands beside the other flop, 100 um east and 125 um south of this
 one; the ECO keeps clock gates at their size and moves no register, so
 none of its rounds can mend it. The layout picture above is this layout's
 GDS (``make picture``).
+
+Last ECO stage
+--------------
+
+Both items that the second round's sign-off left were read on its routed
+database (OpenROAD scripts outside the tree):
+
+- Clock slew at tt: the four pins over 150 ps were
+  ``quarters[3].quarter_data[154]`` and ``[116]`` (gate copy
+  ``u_gate_copy_64``, 166.9 ps) and ``quarters[0].quarter_data[251]`` and
+  ``[25]`` (``u_gate_copy_35``, 156 ps); the next were
+  ``quarters[2].quarter_data[160]`` and ``[64]`` (``u_gate_copy_36``,
+  144 ps). The tree stage's sets stop halving below four registers
+  (``flow/cts.tcl``), so two or three registers of a copy lay 160 to
+  233 um apart.
+- SRAM pin slew at ss: the tie cell of bank 0 ``addr1[3]`` stood 268 um
+  from its pin.
+
+``flow/eco_final.tcl`` (commit 6e73010) is a stage after the ECO rounds
+that moves the banks' tie cells to their pins and gives each gate copy
+whose register lies over 120 um from it a new copy beside that register
+(``slew_repair::split_gate_copies``), then reroutes what it touched as the
+rounds do. It ran on the second round's database (``5_2_route.odb`` from
+a copy saved after that round), then its extraction report, fill and
+``make final`` (8 threads, router at 8).
+
+A first try hung each new copy's enable and scan enable on the old copy's
+nets. The reroute was clean, but its extraction read 64 pins over 0.75 ns
+at ss, up to 1.11 ns at ``quarters[0].u_gate.u_gate_copy_46/SCE``: the new
+copies of ``u_gate_copy_35`` and ``u_gate_copy_36`` stretched a scan-enable
+net of 51 pins (``net20998``, driven by a ``buf_16``) and an enable net by
+up to 250 um. The stage now takes each new copy's enable and scan enable
+from the nearest other copy whose net has the same source behind its
+buffers (FLW-1024; the scan enable of every copy comes from ``scan_en``).
+
+Second try (14:19 to 14:29): 42 tie cells moved to their pins; 6 copies
+added, 6 to 23 um from their registers (``u_gate_copy_48``, ``_36``,
+``_35``, ``_19`` and ``_64`` of the block buffer, 124 to 233 um from their
+far register, and the output FIFO's ``g_entry[3]`` ``u_gate_copy_47``, 122
+um); 70 nets rerouted, 1,145 violations to 0 in 7 iterations, no net over
+the antenna ratio. The extraction read setup +0.07 ns at ss and hold +0.08
+ns at ff, with no slew or capacitance violator.
+
+Sign-off of this layout (``make final`` and ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 6e73010, 8 threads): 27 passed, and
+clocks and electrical failed only on their pending rows, which no longer
+matched a failing item. With the rows removed, ``signoff run
+signoff/pelite_bpc.toml -j 8 --record`` (14 min) ended
+``SIGNOFF PASS``, 29 passed.
+
+Setup +0.069 / +2.511 / +3.323 ns and hold +0.450 / +0.173 / +0.080 ns
+(func, ss / tt / ff); shift setup +3.486 / +5.515 / +6.410 ns and hold
++0.265 / +0.140 / +0.080 ns; clock slew at tt 138.75 ps; port skew 0.246
+ns; 0 DRC, routing, antennas and LVS clean; 49,358 cells, 451,282 um2 of
+cell area, 2,670,626 um of wire, 425,782 vias; power 110.24 mW on the
+workload at tt, static drop 0.77% (est.). Own checks: scan shift (8
+chains, 1,247 cycles), four-state, reset race, floorplan (utilization
+52.6% on this layout) and the three proofs passed. Clock targets: the SRAM
+read path at ss reads +0.071 ns (est., bank 7 ``dout0[1]`` to
+``quarters[3].quarter_data[161]``); ``clk_smp`` 2.988 to 3.535 ns at ss
+(skew 0.547 ns), 1.696 to 2.001 ns at tt (0.305 ns), 1.138 to 1.355 ns at
+ff (0.218 ns), so only the insertion at ss is missed, by 0.035 ns;
+``clk_lnk`` 1.650 to 1.743 ns at ss (skew 0.093 ns); SRAM input hold at ss
++0.544 ns at least (est., bank 4 ``din0[19]``); 25 hold buffers (0.06% of
+cell area). The layout picture (``make picture``) is this layout's GDS.
+
+Not done: the stage's cause in the tree stage (sets of two or three
+registers) is not mended in ``flow/cts.tcl``; a plain ``make route`` from
+the antenna step has not been run since, and the detailed router at other
+thread counts does not repeat wire for wire.

@@ -11,66 +11,61 @@ gating.
 
 ![Layout of run tap_leaf](runs/tap_leaf_final.png)
 
-*GDS of run tap_leaf after its second ECO round, layout of commit 5eabf71
-(`make route ECO_ROUNDS=2`, `make picture`).*
+*GDS of run tap_leaf after its last ECO stage, layout of commit 6e73010
+(`make route`, `make final`, `make picture`).*
 
-**The design is not signed off.** The layout of the mended RTL (commit
-3be7d31, `rst_smp_n` clears the smp side at a clock edge) with the SRAM
-read path timed at ss with the access at 2.2 times the typical view
-(commit 1e7de53) is routed and through two ECO rounds (run tap_leaf,
-layout of commit 5eabf71 built as `make route ECO_ROUNDS=2`). On it the
-full sign-off run (commit f2fe3ac) passed 27 checks and failed clocks and
-electrical, whose items now stand in `signoff/pending` (a run of those two
-checks then ends `SIGNOFF OPEN`): clock slew at tt is 166.94 ps
-against 150 ps at 4 of 6,851 clock pins, and one SRAM `addr1` pin is
-0.02 ps over its 0.04 ns slew limit at ss. Setup and hold are met at every
-corner in both modes, and the SRAM read path has +0.114 ns at ss (est.).
-Our clock-target script still misses the `clk_smp` insertion at ss by
-0.036 ns. Release 1.0 (layout route_band, RTL before 3be7d31, old SRAM
-derate) remains the last layout with `SIGNOFF PASS`.
+**The layout is signed off: `SIGNOFF PASS`, 29 checks passed.** The layout
+of the mended RTL (commit 3be7d31, `rst_smp_n` clears the smp side at a
+clock edge) with the SRAM read path timed at ss with the access at 2.2
+times the typical view (commit 1e7de53) is run tap_leaf: routed, through
+two ECO rounds and the last ECO stage (layout of commit 6e73010, `make
+route`), and signed off by the full sign-off run at commit 10f3315. Setup
+and hold are met at every corner in both modes, and the SRAM read path has
++0.071 ns at ss (est.). One target that our own clock-target script checks
+stays missed and listed in `signoff/pending`: `clk_smp` insertion at ss,
+3.535 ns against 3.5 ns.
 
 ## Targets and results
 
 Figures come from the runs and commits in the table. Run tap_leaf means
-its layout after the second ECO round (commit 5eabf71, `make route
-ECO_ROUNDS=2`; sign-off at commit f2fe3ac). Run route_band means its
-seventh pass with the ECO rounds (release 1.0's layout). SRAM figures rest
-on the typical view (est.).
+its layout after the last ECO stage (layout of commit 6e73010; sign-off,
+own checks and hand-off at commit 10f3315). SRAM figures rest on the
+typical view (est.).
 
 | Target | Limit | Figure | Run | Commit |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | 27 passed; clocks and electrical fail, now listed in `signoff/pending` (OPEN) (release 1.0: PASS, 29 passed) | tap_leaf; release_1_0 | 5eabf71; f2fe3ac; 0120b9f |
-| Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | tap_leaf | 5eabf71; f2fe3ac |
-| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (52.6% on the final layout, reported) | tap_leaf | 9e9d257; 5eabf71 |
-| Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 5eabf71; f2fe3ac |
-| Setup, func, ss / tt / ff | ≥ 0 | +0.101 / +2.512 / +3.323 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Setup, shift, ss / tt / ff | ≥ 0 | +3.485 / +5.514 / +6.410 ns | tap_leaf | 5eabf71; f2fe3ac |
-| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.114 ns (est.), bank 7 `dout0[1]` | tap_leaf | 5eabf71; f2fe3ac |
-| Hold, func, ss / tt / ff | ≥ 0 | +0.450 / +0.173 / +0.079 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Hold, shift, ss / tt / ff | ≥ 0 | +0.264 / +0.139 / +0.079 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Slew, capacitance | no pin over | capacitance none over; slew: bank 0 `addr1[3]` 0.04002 ns at ss against the SRAM view's 0.04 ns, **missed** (after the first ECO round: 77 pins, up to 1.334 ns) | tap_leaf | 5eabf71; f2fe3ac |
-| SRAM `dout0` load | ≤ 27.6 fF | none over (11.38 fF the most) | tap_leaf | 5eabf71; f2fe3ac |
-| Clock slew at registers, tt | ≤ 150 ps | 166.94 ps at 4 of 6,851 pins, **missed** | tap_leaf | 5eabf71; f2fe3ac |
-| Port skew, `clk_smp`, ss | ≤ 0.5 ns | 0.236 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Insertion, `clk_smp`, ss / tt / ff | ≤ 3.5 ns | 3.536 / 2.002 / 1.355 ns, **missed** at ss by 0.036 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Insertion, `clk_lnk`, ss / tt / ff | ≤ 3.0 ns | 1.743 / 0.984 / 0.653 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Skew, `clk_smp`, ss / tt / ff | ≤ 0.6 ns | 0.540 / 0.306 / 0.218 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Skew, `clk_lnk`, ss / tt / ff | ≤ 0.6 ns | 0.093 / 0.060 / 0.040 ns | tap_leaf | 5eabf71; f2fe3ac |
-| Shift mode, `scan_clk`, ss | reported | 3.996 ns (`clk_smp` tree), 2.354 ns (`clk_lnk` tree) | tap_leaf | 5eabf71; f2fe3ac |
-| Hold buffers | < 8% of cell area | 0.06% (25 cells) | tap_leaf | 5eabf71; f2fe3ac |
-| SRAM input hold, ss | reported | +0.543 ns (est.), bank 4 `din0[19]` | tap_leaf | 5eabf71; f2fe3ac |
-| Static IR drop | ≤ 3% per rail | 0.77% (est.) | tap_leaf | 5eabf71; f2fe3ac |
-| Power, workload, tt | reported | 110.21 mW | tap_leaf | 5eabf71; f2fe3ac |
-| Input stalls, workload | 0 over ≥ 512 blocks | 0 over 768 | bench, in the sign-off | f2fe3ac |
-| Last read to first FIFO word | ≤ 10 cycles | assertion holds | bench, in the sign-off | f2fe3ac |
-| Bench on both netlists | passes | passes | tap_leaf | 5eabf71; f2fe3ac |
-| Scan shift, every chain | passes | 8 chains, 1,247 cycles | tap_leaf | 5eabf71; f2fe3ac |
-| Four-state after reset, RTL | no unknown output | passes | tap_leaf | 5eabf71; f2fe3ac |
-| Reset race, RTL | passes | 10 seeds | tap_leaf | 5eabf71; f2fe3ac |
-| Proofs of mutants M1, M2, clock select | pass | pass | tap_leaf (`make check-proofs`) | f2fe3ac |
-| Coverage, lines and branches | 90% | 100% | coverage, in the sign-off | f2fe3ac |
-| Mutants killed, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | mutants, in the sign-off | f2fe3ac |
-| Cells | near 34,000, at most 68,000 | 38,996 (synthesis) | tap_leaf | f2fe3ac |
+| Sign-off command | SIGNOFF PASS | PASS, 29 passed | tap_leaf | 6e73010; 10f3315 |
+| Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | tap_leaf | 6e73010; 10f3315 |
+| Utilization, placed design | 46 ± 2% | 47.1%, held in CI (52.6% on the final layout, reported) | tap_leaf | 9e9d257; 10f3315 |
+| Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 6e73010; 10f3315 |
+| Setup, func, ss / tt / ff | ≥ 0 | +0.069 / +2.511 / +3.323 ns | tap_leaf | 6e73010; 10f3315 |
+| Setup, shift, ss / tt / ff | ≥ 0 | +3.486 / +5.515 / +6.410 ns | tap_leaf | 6e73010; 10f3315 |
+| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.071 ns (est.), bank 7 `dout0[1]` | tap_leaf | 6e73010; 10f3315 |
+| Hold, func, ss / tt / ff | ≥ 0 | +0.450 / +0.173 / +0.080 ns | tap_leaf | 6e73010; 10f3315 |
+| Hold, shift, ss / tt / ff | ≥ 0 | +0.265 / +0.140 / +0.080 ns | tap_leaf | 6e73010; 10f3315 |
+| Slew, capacitance | no pin over | none over | tap_leaf | 6e73010; 10f3315 |
+| SRAM `dout0` load | ≤ 27.6 fF | none over | tap_leaf | 6e73010; 10f3315 |
+| Clock slew at registers, tt | ≤ 150 ps | 138.75 ps | tap_leaf | 6e73010; 10f3315 |
+| Port skew, `clk_smp`, ss | ≤ 0.5 ns | 0.246 ns | tap_leaf | 6e73010; 10f3315 |
+| Insertion, `clk_smp`, ss / tt / ff | ≤ 3.5 ns | 3.535 / 2.001 / 1.355 ns, **missed** at ss by 0.035 ns | tap_leaf | 6e73010; 10f3315 |
+| Insertion, `clk_lnk`, ss / tt / ff | ≤ 3.0 ns | 1.743 / 0.984 / 0.653 ns | tap_leaf | 6e73010; 10f3315 |
+| Skew, `clk_smp`, ss / tt / ff | ≤ 0.6 ns | 0.547 / 0.305 / 0.218 ns | tap_leaf | 6e73010; 10f3315 |
+| Skew, `clk_lnk`, ss / tt / ff | ≤ 0.6 ns | 0.093 / 0.060 / 0.040 ns | tap_leaf | 6e73010; 10f3315 |
+| Shift mode, `scan_clk`, ss | reported | 3.995 ns (`clk_smp` tree), 2.355 ns (`clk_lnk` tree) | tap_leaf | 6e73010; 10f3315 |
+| Hold buffers | < 8% of cell area | 0.06% (25 cells) | tap_leaf | 6e73010; 10f3315 |
+| SRAM input hold, ss | reported | +0.544 ns (est.), bank 4 `din0[19]` | tap_leaf | 6e73010; 10f3315 |
+| Static IR drop | ≤ 3% per rail | 0.77% (est.) | tap_leaf | 6e73010; 10f3315 |
+| Power, workload, tt | reported | 110.24 mW | tap_leaf | 6e73010; 10f3315 |
+| Input stalls, workload | 0 over ≥ 512 blocks | 0 over 768 | bench, in the sign-off | 10f3315 |
+| Last read to first FIFO word | ≤ 10 cycles | assertion holds | bench, in the sign-off | 10f3315 |
+| Bench on both netlists | passes | passes | tap_leaf | 6e73010; 10f3315 |
+| Scan shift, every chain | passes | 8 chains, 1,247 cycles | tap_leaf | 6e73010; 10f3315 |
+| Four-state after reset, RTL | no unknown output | passes | tap_leaf | 10f3315 |
+| Reset race, RTL | passes | 10 seeds | tap_leaf | 10f3315 |
+| Proofs of mutants M1, M2, clock select | pass | pass | tap_leaf (`make check-proofs`) | 10f3315 |
+| Coverage, lines and branches | 90% | 100% | coverage, in the sign-off | 10f3315 |
+| Mutants killed, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | mutants, in the sign-off | 10f3315 |
+| Cells | near 34,000, at most 68,000 | 38,996 (synthesis) | tap_leaf | 10f3315 |
 
 Release 1.0's layout (route_band) read, with the RTL before 3be7d31 and the
 SRAM at 1.10 times typical at ss: setup +0.172 ns at ss, hold +0.070 ns at
@@ -83,35 +78,37 @@ clock slew 138.9 ps at tt (run records route_band and release_1_0).
 NAND-pair clock select (commit c0b293c) and for the reset of the smp side
 on a clock edge (commit 3be7d31), passes its testbench, coverage, the
 reset race testbench (`make check-race`, which fails on the RTL before
-3be7d31), the four-state simulation and the ingest proof. The layout of
-that RTL with the SRAM read path timed at ss with the access at 2.2 times
-the typical view is routed clean (run tap_leaf): setup and hold are met at
-every corner in both modes, the read path has +0.114 ns at ss (est.),
-`clk_smp` skew is met at every corner, and every check of the sign-off
-command passes on it but clocks and electrical. The placed design meets
-the utilization target (47.1%).
+3be7d31), the four-state simulation and the proofs. The layout of that RTL
+with the SRAM read path timed at ss with the access at 2.2 times the
+typical view (run tap_leaf, layout of commit 6e73010) passes the sign-off
+command (`SIGNOFF PASS`, commit 10f3315): setup and hold are met at every
+corner in both modes, the read path has +0.071 ns at ss (est.), no pin is
+over its slew or capacitance limit, clock slew at tt is 138.75 ps, and
+`clk_smp` skew is met at every corner. The placed design meets the
+utilization target (47.1%). The hand-off views, the hold report and the
+port latency table are of this layout (`make handoff RUN_NAME=tap_leaf` at
+commit 10f3315).
 
-**Open.** On run tap_leaf's layout:
+**Open.**
 
-- Clock slew at tt is 166.94 ps against 150 ps at 4 of 6,851 clock pins;
-  the worst is a flop 225 um (Manhattan) from the clock-gate copy that
-  drives it and one other flop. The ECO keeps clock gates at their size
-  and moves no register, so no ECO round mends it yet.
-- One SRAM pin (bank 0 `addr1[3]`) has 0.04002 ns of slew at ss against
-  the view's 0.04 ns. The ECO step that moves the banks' tie cells to
-  their pins runs from the fourth round, and this layout had two.
-- `clk_smp` insertion at ss is 3.536 ns against 3.5 ns (our clock-target
-  script).
-- Hand-off views, the hold report and the port latency table are still
-  release 1.0's; they are not rebuilt for this layout.
+- `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
+  script; listed in `signoff/pending`). The latest sinks are the output
+  FIFO's entry registers, whose first-level inverters drive 21 to 31
+  gate-copy leaves.
+- The last ECO stage (`flow/eco_final.tcl`) mends a cause of the tree
+  stage: its sets of registers stop halving below four, so two or three
+  registers of one gate copy can lie over 200 um apart. `flow/cts.tcl` is
+  not changed for it, and the stage adds 6 gate copies and moves 9
+  registers and diodes to them after the tree stage, on this layout.
+- The layout was built stage by stage; a plain `make route` from the
+  antenna step has not been rerun since the last ECO stage was added, and
+  the detailed router does not repeat wire for wire at another thread
+  count. ECO rounds 3 and 4 (`make route ECO_ROUNDS="2 3 4"`) stay in
+  `flow/eco_round.tcl` for layouts that two rounds leave short; this layout
+  did not use them.
 
-The sign-off command therefore ends `SIGNOFF OPEN` at best, and release 1.0
-(route_band) is still the last layout with `SIGNOFF PASS`. The layout
-was built as `make route ECO_ROUNDS=2` (the first two of the four ECO
-rounds, for time); a plain `make route` runs all four. The detailed
-router does not always repeat after an ECO round. Run records tap_leaf,
-reset_edge and balanced_tree and the History of the band layout give the
-details.
+Run records tap_leaf, reset_edge and balanced_tree and the History of the
+band layout give the details.
 
 ## Building and testing
 
@@ -127,7 +124,8 @@ check-floorplan`, then `make early`.
 
 Stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 (detailed routing, antenna rounds and ECO rounds, each step saved;
-`ECO_ROUNDS` names the rounds after the first, `2 3 4` unless set) and
+`ECO_ROUNDS` names the rounds after the first, `2` unless set, and the
+last ECO stage follows them) and
 `final`. `make signoff` builds everything to GDS
 and runs the sign-off command and our checks (`check-scan`,
 `check-fourstate`, `check-race`, `check-clock`, `check-floorplan`, `check-proofs`).
