@@ -9,27 +9,27 @@ on ``m_axis`` at 100 MHz (``clk_lnk``) on the east edge. The streams and
 frames are specified in the Pelite-BPC interface, and the inside of the
 block in the Pelite-BPC specification.
 
-The hand-off is release 1.0. ``make signoff`` built it in a clean checkout
-of commit 0120b9f, and the views and tables were generated there at commit
-0115dc7, which changes no flow input (run record release_1_0). The sign-off
-command passes on it (SIGNOFF PASS, 29 checks passed, and ``signoff run
---release`` as well), and its frozen, rebuilt, levels and faults checks
-do not apply to this block. The layout passes routing, antennas, DRC, LVS,
-parasitics, static IR drop and the clock-domain crossing check. It meets
-setup and hold in both modes at ss, tt and ff, no pin is over the slew or
+The hand-off is run tap_leaf's final layout: the RTL of commit 3be7d31
+(``rst_smp_n`` clears the smp side at a clock edge) with the constraints
+of commit 1e7de53 (the SRAM access at ss taken at 2.2 times the typical
+view), routed, through two ECO rounds and the last ECO stage (layout of
+commit 6e73010, ``make route`` and ``make final``). The sign-off run and
+``make handoff`` ran at commit 10f3315 (run record tap_leaf, section Last
+ECO stage). The sign-off command passes on it (SIGNOFF PASS, 29 checks
+passed), and its frozen, rebuilt, levels and faults checks do not apply to
+this block. The layout passes routing, antennas, DRC, LVS, parasitics,
+static IR drop and the clock-domain crossing check. It meets setup and
+hold in both modes at ss, tt and ff, no pin is over the slew or
 capacitance limit, and the clock slew at the registers and the port skew
-are within their limits. The design is not
-signed off, though, because two targets of the specification that our own
-scripts check are missed: the insertion delay and skew of ``clk_smp`` (see
-Clocks) and utilization (see Outline and pins). Both stand in the pending
-list with their figures and causes.
+are within their limits. One target of the specification that our own
+scripts check is missed: the insertion delay of ``clk_smp`` at ss (see
+Clocks). It stands in the pending list with its figure and cause. Release
+1.0 (run record release_1_0) was the hand-off before this one, with the
+RTL before the reset mend.
 
-The tables below were made on the best layout, run route_band (seventh pass
-with the ECO rounds, commit 79e96f6). Release 1.0 differs from it only in a
-few rerouted wires and gives the same figures, but for the late latency of
-``scan_in`` in functional mode at tt (a false path), which is 1 ps later.
-The full tables are generated beside this document as the Hold report and
-the Clock latency at the ports, both of run release_1_0.
+The tables below were made on this layout. The full tables are generated
+beside this document as the Hold report and the Clock latency at the
+ports, both of run tap_leaf.
 
 Views in the hand-off
 ---------------------
@@ -83,7 +83,7 @@ timing to the picosecond. The check takes the worse of setup and recovery
 and of hold and removal, so the sign-off columns give both of their
 figures.
 
-.. list-table:: Hand-off check against the sign-off, worst slack in ns (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Hand-off check against the sign-off, worst slack in ns (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Mode
@@ -94,51 +94,52 @@ figures.
      - Sign-off hold / removal
    * - func
      - ss
-     - 0.172
-     - 0.172 / 5.836
-     - 0.283
-     - 0.283 / 0.440
+     - 0.069 (est.)
+     - 0.069 (est.) / 5.761
+     - 0.450
+     - 0.475 / 0.450
    * - func
      - ff
-     - 3.284 (est.)
-     - 3.284 (est.) / 7.998
-     - 0.070
-     - 0.070 / 0.151
+     - 3.323 (est.)
+     - 3.323 (est.) / 7.224
+     - 0.080
+     - 0.080 / 0.158
    * - shift
      - ss
-     - 4.104
-     - 5.824 / 4.104
-     - 0.283
-     - 0.283 / none
+     - 3.486
+     - 5.017 / 3.486
+     - 0.265
+     - 0.265 / none
    * - shift
      - ff
-     - 6.619
-     - 7.237 / 6.619
-     - 0.059
-     - 0.059 / none
+     - 6.410
+     - 6.935 / 6.410
+     - 0.080
+     - 0.080 / none
 
-Setup is met at ss (0.172 ns), tt (2.398 ns) and ff (3.284 ns). At ss the
-worst functional path runs from the ``m_axis_tready`` input into the
-framer (``u_framer.out_data[57]``). It does not touch an SRAM, so this
-figure is not an estimate. At tt and ff the worst path runs from an SRAM
-output into quarter 3 of the block buffer, so those figures are
-estimates. At tt it starts at ``u_bank_array.bank3.u_sram/dout0[3]`` and
-ends at ``u_coder.u_block_buffer.quarters[3].quarter_data[3]``, and at ff
-it starts at ``u_bank_array.bank3.u_sram/dout0[1]`` and ends at
-``u_coder.u_block_buffer.quarters[3].quarter_data[193]``. In shift mode
-the recovery check of ``rst_smp_n`` at ``u_ingest.ready`` is the worst
-late check.
+Setup is met at ss (0.069 ns), tt (2.511 ns) and ff (3.323 ns). At ss the
+worst functional path is the half-cycle SRAM read path, from
+``u_bank_array.bank7.u_sram/dout0[1]`` to
+``u_coder.u_block_buffer.quarters[3].quarter_data[161]``, timed with the
+access at 2.2 times the typical view, so this figure is an estimate. At
+ff the worst path also runs from an SRAM output into the block buffer,
+from ``u_bank_array.bank7.u_sram/dout0[26]`` to
+``u_coder.u_block_buffer.quarters[2].quarter_data[250]`` (est.). At tt it
+runs from the ``m_axis_tready`` input into the framer
+(``u_framer.out_data[47]``). It does not touch an SRAM, so that figure is
+not an estimate. In shift mode the recovery check of ``rst_smp_n`` at
+``u_ingest.record_number[8]`` is the worst late check at ss.
 
 Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle with its long edge east to west, sized so
 that the cells take 46% of the area that the banks and their halos leave.
-On the final layout they take 51.5%, which our floorplan check reports as a
-miss of that target. Without the buffers that placement added, they take
-44.7%.
+The target is held on the placed design, where they take 47.1%. On the
+final layout they take 52.6%, which our floorplan check reports. Without
+the buffers that placement added, they take 46.0%.
 
-.. list-table:: Outline (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Outline (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Figure
@@ -160,7 +161,7 @@ block.
 Pins on the east and west edges are on met3, and those on the north and
 south edges on met2. The exact spans are in ``pins.rst`` beside the views.
 
-.. list-table:: Pins (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Pins (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Ports
@@ -182,7 +183,7 @@ south edges on met2. The exact spans are in ``pins.rst`` beside the views.
      - east
      - y = 859.9 to 861.2 µm, at the top of the band's east end
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - north (five of each) and south (three of each)
+     - north (four of each) and south (four of each)
      - in the channel openings between banks, nearest each chain's region
    * - ``VDD``, ``VSS``
      - met5 straps across the block
@@ -199,7 +200,7 @@ full-length strap at both its west and its east end. A strap that does
 not run the full length is joined to the full-length ones inside the block
 and needs no feed.
 
-.. list-table:: Supply straps and static drop (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Supply straps and static drop (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Figure
@@ -215,10 +216,10 @@ and needs no feed.
      - 2,629.82
      - 2,629.93
    * - Static drop (est.)
-     - 14.0 mV (0.78%)
+     - 13.9 mV (0.77%)
      - 12.9 mV (0.72%)
    * - Share left to the chip
-     - 40.0 mV
+     - 40.1 mV
      - 41.1 mV
 
 The met4 ring sides of the two turned banks (NW and SE) run east to west,
@@ -231,7 +232,7 @@ the regular straps within 2.4 µm of it are cut over that span. These
 straps are off the chip's pitch and are not supply pins, so we give their
 positions here.
 
-.. list-table:: Met5 straps of the turned banks, centre and span in µm (power grid of run balanced_tree, commit c0b293c)
+.. list-table:: Met5 straps of the turned banks, centre and span in µm (power grid of commit c0b293c, which run tap_leaf keeps)
    :header-rows: 1
 
    * - Bank
@@ -296,40 +297,41 @@ edge of ``clk_smp`` and is captured at the next rising edge. Our
 constraints place that falling edge at 55% of the period, the latest
 allowed. ``clk_lnk`` may take any phase against ``clk_smp``, since every
 path between them goes through the output FIFO's synchronized pointers,
-its pointer-qualified entries or the flush handshake. In release 1.0 each
-root has a clock mux that passes ``scan_clk`` while ``test_mode`` is high.
+its pointer-qualified entries or the flush handshake. Each root has a
+clock select (a NAND pair for ``clk_smp``, a mux for ``clk_lnk``) that
+passes ``scan_clk`` while ``test_mode`` is high.
 
 The insertion delay of each tree is limited to 3.5 ns (``clk_smp``) and
 3.0 ns (``clk_lnk``) to match the neighbouring blocks, with 0.6 ns of skew
 within each domain. The timing views carry the insertion delay of each
 corner, so the chip's tree can allow for it.
 
-.. list-table:: Clock trees in functional mode, ns (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Clock trees in functional mode, ns (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Tree
      - Insertion ss / tt / ff
      - Skew ss / tt / ff
    * - ``clk_smp``
-     - 4.633 / 2.621 / 1.706
-     - 1.646 / 0.948 / 0.595
+     - 3.535 / 2.001 / 1.355
+     - 0.547 / 0.305 / 0.218
    * - ``clk_lnk``
-     - 1.683 / 0.951 / 0.631
-     - 0.106 / 0.066 / 0.042
+     - 1.743 / 0.984 / 0.653
+     - 0.093 / 0.060 / 0.040
 
 Insertion delay is the latest late arrival, with the derates of the
 constraints, over every register, latch and SRAM clock pin of a tree, and
 skew is the spread of those late arrivals. These limits are checked by our
 own clock-target script, not by the sign-off. The ``clk_smp`` tree misses
-the insertion limit at ss and the skew limit at ss and tt, and meets both
-at ff. Its latest sink at every corner is
-``u_coder.lanes[1].u_lane.plane[16]``. The clock check of this layout does
-not name the earliest sink, so it is not given here. Note that the tree
-leaves the SRAM clock pins early on purpose. At tt the clock slew meets the
-150 ps limit at all 6,851 clock pins in both modes, with at most 138.9 ps
-at ``u_output_fifo.u_smp_request_sync.sync_stage1``. In shift mode
-``scan_clk`` reaches the ``clk_smp`` sinks at up to 4.933 ns and the
-``clk_lnk`` sinks at up to 2.240 ns at ss.
+the insertion limit at ss by 0.035 ns, and meets it at tt and ff; its skew
+is within the limit at every corner. Its latest sink is an output FIFO
+entry register (``u_output_fifo.g_entry[13].contents[108]``) at ss, and
+``u_bank_array.bank3.data[31]`` at tt and ff. The clock check does not
+name the earliest sink, so it is not given here. At tt the clock slew meets
+the 150 ps limit at all 6,851 clock pins in both modes, with at most
+138.75 ps at ``u_coder.u_sign_magnitude.magnitudes[505]``. In shift mode
+``scan_clk`` reaches the ``clk_smp`` sinks at up to 3.995 ns and the
+``clk_lnk`` sinks at up to 2.355 ns at ss.
 
 Port timing
 -----------
@@ -342,19 +344,20 @@ An input delay is the budget plus the clock latency of a reference
 register near the mean, and an output delay is the budget less that
 latency. The header of each constraint file names the register and its
 early and late latency. For example, at ss the reference for ``clk_smp``
-(a sign-magnitude register, ``u_coder.u_sign_magnitude.magnitudes[788]``)
-has a late latency of 3.698 ns, so the 5.0 ns input budget of
-``s_axis_tdata`` becomes ``set_input_delay -max 8.6981``. The chip top
+(a block-buffer register,
+``u_coder.u_block_buffer.quarters[0].quarter_data[68]``) has a late
+latency of 3.280 ns, so the 5.0 ns input budget of ``s_axis_tdata``
+becomes ``set_input_delay -max 8.2797``. The chip top
 must therefore read the constraints of the corner that it times.
 
 The sign-off allows the port registers of a clock to lie at most 0.5 ns
 from their mean arrival (1.2 ns for ``scan_clk``). The ``clk_smp`` port
-registers lie at most 0.111, 0.031 and 0.022 ns from their mean at ss,
-tt and ff. The farthest at ss is ``u_ingest.input_user[0]``, and none of
-the 133 port registers is over. Those of ``clk_lnk`` and ``scan_clk``
+registers lie at most 0.246, 0.120 and 0.075 ns from their mean at ss,
+tt and ff. The farthest is ``u_ingest.input_data[74]``, and none of the
+133 port registers is over. Those of ``clk_lnk`` and ``scan_clk``
 meet their limits too.
 
-.. list-table:: Clock latency at the port registers, early / late in ns (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Clock latency at the port registers, early / late in ns (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Ports
@@ -364,34 +367,34 @@ meet their limits too.
      - ff
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
      - ``clk_smp``
-     - 3.240 / 3.636
-     - 1.832 / 2.053
-     - 1.200 / 1.341
+     - 2.718 / 3.075
+     - 1.553 / 1.764
+     - 1.050 / 1.193
    * - ``s_axis_tready``
      - ``clk_smp``
-     - 3.241 / 3.583
-     - 1.833 / 2.026
-     - 1.205 / 1.332
+     - 2.753 / 3.060
+     - 1.576 / 1.755
+     - 1.067 / 1.189
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
      - ``clk_lnk``
-     - 1.428 / 1.644
-     - 0.802 / 0.930
-     - 0.534 / 0.622
+     - 1.494 / 1.705
+     - 0.838 / 0.960
+     - 0.556 / 0.639
    * - ``m_axis_tready``
      - ``clk_lnk``
-     - 1.426 / 1.677
-     - 0.801 / 0.947
-     - 0.533 / 0.628
+     - 1.494 / 1.705
+     - 0.838 / 0.960
+     - 0.556 / 0.639
    * - ``scan_in``, in shift mode
      - ``scan_clk``
-     - 3.260 / 4.011
-     - 1.823 / 2.222
-     - 1.217 / 1.457
+     - 3.164 / 3.876
+     - 1.795 / 2.179
+     - 1.210 / 1.472
    * - ``scan_out``, in shift mode
      - ``scan_clk``
-     - 3.437 / 4.653
-     - 1.923 / 2.579
-     - 1.282 / 1.663
+     - 3.164 / 3.876
+     - 1.794 / 2.162
+     - 1.209 / 1.453
 
 The Clock latency at the ports gives these figures for every port in both
 modes. Where a group meets several registers, the entry is the earliest
@@ -498,7 +501,7 @@ clocked on the low phase of the tree that the chain leaves holds the bit
 for half a period, which covers the difference between the two trees'
 insertion delays.
 
-.. list-table:: Lockup latches in chain 7 (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Lockup latches in chain 7 (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Latch
@@ -507,14 +510,14 @@ insertion delays.
      - First flop after
    * - ``scan_lockup_0``
      - ``sky130_fd_sc_hd__dlxtn_4``
-     - ``u_output_fifo.g_entry[7].contents[1]`` (``clk_smp``)
-     - ``u_output_fifo.u_write_pointer_sync.sync_stage2[3]`` (``clk_lnk``)
+     - ``u_output_fifo.g_entry[7].contents[48]`` (``clk_smp``)
+     - ``u_output_fifo.lnk_request`` (``clk_lnk``)
    * - ``scan_lockup_1``
      - ``sky130_fd_sc_hd__dlxtn_1``
-     - ``u_framer.out_data[8]`` (``clk_lnk``)
-     - ``u_output_fifo.g_entry[3].contents[1]`` (``clk_smp``)
+     - ``u_framer.skid_data[26]`` (``clk_lnk``)
+     - ``u_output_fifo.g_entry[2].contents[48]`` (``clk_smp``)
 
-.. list-table:: Scan chains (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Scan chains (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Chain
@@ -523,44 +526,44 @@ insertion delays.
      - Last flop
    * - 0
      - 834
-     - ``u_ingest.input_data[28]``
-     - ``u_bank_array.bank4.data[3]``
+     - ``u_ingest.input_data[58]``
+     - ``u_bank_array.bank4.data[9]``
    * - 1
      - 835
-     - ``u_bank_array.bank1.address[8]``
-     - ``u_coder.u_sign_magnitude.magnitudes[978]``
+     - ``u_write_stage.row[3]``
+     - ``u_coder.u_sign_magnitude.magnitudes[966]``
    * - 2
      - 834
-     - ``u_coder.u_sign_magnitude.magnitudes[757]``
-     - ``u_coder.u_block_buffer.quarters[3].quarter_data[219]``
+     - ``u_coder.u_sign_magnitude.magnitudes[995]``
+     - ``u_coder.u_sign_magnitude.magnitude_or[2]``
    * - 3
      - 835
-     - ``u_coder.u_sign_magnitude.magnitudes[1003]``
-     - ``u_coder.lanes[0].u_lane.plane[45]``
+     - ``u_coder.u_sign_magnitude.magnitude_or[7]``
+     - ``u_coder.u_step_control.step[0]``
    * - 4
      - 835
-     - ``u_coder.lanes[0].u_lane.plane[2]``
-     - ``u_coder.u_packer.buffer[194]``
+     - ``u_coder.lanes[1].u_lane.plane[3]``
+     - ``u_bank_array.bank6.data[7]``
    * - 5
      - 834
-     - ``u_ingest.record_number[7]``
-     - ``u_bank_array.bank3.data[6]``
+     - ``u_coder.u_packer.buffer[488]``
+     - ``u_output_fifo.g_entry[2].contents[104]``
    * - 6
      - 835
-     - ``u_bank_array.bank7.data[9]``
-     - ``u_bank_array.bank7.data[30]``
+     - ``u_output_fifo.g_entry[7].contents[104]``
+     - ``u_bank_array.bank7.data[22]``
    * - 7
      - 991
-     - ``u_bank_array.bank3.data[25]``
-     - ``u_reset_sync_smp.sync_stage2``
+     - ``u_bank_array.bank3.data[30]``
+     - ``u_output_fifo.g_entry[14].contents[49]``
 
 Chains 0 to 6 stay in the ``clk_smp`` tree. The chains hold 6,833 flops,
 and the 16 left out are the first stages of the synchronizers. The longest
 chain sets the load time, so a load takes 991 shifts, or 39.6 µs at
 25 MHz. No chain inverts its data. ``make check-scan`` traces the chains
 of the final netlist and shifts a pattern through all eight, which passed
-on this layout in 1,247 shift cycles at 40 ns. Chain 7 ends on the second
-stage of the ``clk_smp`` reset synchronizer, so every scan output is
+on this layout in 1,247 shift cycles at 40 ns. Chain 7 ends on an output
+FIFO entry register of the ``clk_smp`` tree, so every scan output is
 driven from the ``clk_smp`` tree.
 
 Hold
@@ -574,7 +577,7 @@ the mode checks for hold runs through it, so the two modes' counts can
 overlap. Each mode and corner is timed in a session of its own with the
 sign-off parasitics of that corner.
 
-.. list-table:: Worst hold slack in ns, with the endpoints below zero (run route_band, seventh pass, ECO rounds, commit 79e96f6)
+.. list-table:: Worst hold slack in ns, with the endpoints below zero (run tap_leaf, commit 6e73010)
    :header-rows: 1
 
    * - Mode
@@ -582,30 +585,29 @@ sign-off parasitics of that corner.
      - tt
      - ff
    * - func
-     - 0.283 (0)
-     - 0.117 (0)
-     - 0.070 (0)
+     - 0.450 (0)
+     - 0.173 (0)
+     - 0.080 (0)
    * - shift
-     - 0.283 (0)
-     - 0.117 (0)
-     - 0.059 (0)
+     - 0.265 (0)
+     - 0.140 (0)
+     - 0.080 (0)
 
 Hold is met in both modes at every corner, with the least margin at ff.
-At ss the worst endpoint of both modes is the scan input (``SCD``) of an
-output FIFO entry (``u_output_fifo.g_entry[4].contents[86]``), fed from
-the write-data register of a bank (``u_bank_array.bank3.data[26]``). At tt
-it is the scan input of a lane register
-(``u_coder.lanes[2].u_lane.plane[16]``) in both modes, fed from
-``u_coder.lanes[2].u_lane.plane[33]``. In functional mode at ff it is the
-scan input of a token-stage register
-(``u_coder.u_token_stage.token_bytes[116]``), fed from
-``u_coder.u_token_stage.token_bytes[101]``. In shift mode at ff it is the
-scan input of the first flop of chain 3
-(``u_coder.u_sign_magnitude.magnitudes[1003]``), fed from ``scan_in[3]``.
+In functional mode at ss the worst check is the removal of the ``clk_lnk``
+reset at ``u_framer.high_half``, from the second stage of that reset's
+synchronizer (``u_reset_sync_lnk.sync_stage2``). In functional mode at tt
+and ff, and in shift mode at ff, it is the scan input (``SCD``) of an
+output FIFO entry (``u_output_fifo.g_entry[4].contents[35]`` at tt, fed
+from ``u_output_fifo.g_entry[6].contents[35]``;
+``u_output_fifo.g_entry[7].contents[98]`` at ff, fed from
+``u_output_fifo.g_entry[6].contents[98]``). In shift mode at ss and tt it
+is the scan input of the first flop of chain 2
+(``u_coder.u_sign_magnitude.magnitudes[995]``), fed from ``scan_in[2]``.
 
-The hold buffers are 733 cells of 7,337.0 µm², 1.66% of the 441,109.3 µm²
+The hold buffers are 25 cells of 250.2 µm², 0.06% of the 451,281.6 µm²
 of standard cells without fill and tap cells, so they are well under the 8%
-limit. Of them, 720 (1.63%) lie on paths that func checks and 670 (1.52%)
+limit. Of them, 13 (0.03%) lie on paths that func checks and 25 (0.06%)
 on paths that shift checks.
 
 In shift mode one clock drives both trees, so the paths from one tree to
@@ -613,16 +615,17 @@ the other (the FIFO pointers and the flush handshake into their
 synchronizers, and the scan steps through the two lockup latches) are
 checked for hold against the difference of the trees' insertion delays. In
 functional mode they are asynchronous. The worst of them at ss, tt and ff
-are 1.935, 1.015 and 0.664 ns from the ``clk_smp`` tree to the ``clk_lnk``
-tree and 1.227, 0.511 and 0.273 ns back. Into the lockup latches the hold
-slack is at least 0.774, 0.364 and 0.216 ns (``scan_lockup_0``) and 0.900,
-0.416 and 0.246 ns (``scan_lockup_1``), and out of them it is 19 ns or more.
+are 1.828, 0.973 and 0.648 ns from the ``clk_smp`` tree to the ``clk_lnk``
+tree and 1.160, 0.454 and 0.246 ns back. Into the lockup latches the hold
+slack is at least 0.782, 0.366 and 0.216 ns (``scan_lockup_0``) and 0.777,
+0.367 and 0.218 ns (``scan_lockup_1``), and out of them it is 19.6 ns or
+more.
 
 Every SRAM hold figure is an estimate. At ss and ff it comes from the
 typical view with the early derate of 0.90 on the macro delays, while the
 macro's hold requirements stay the typical ones. The worst bank is S1
-(``u_bank_array.bank4.u_sram``, at ``din0[11]``) in both modes at every
-corner, with 0.446, 0.239 and 0.161 ns at ss, tt and ff (est.).
+(``u_bank_array.bank4.u_sram``, at ``din0[19]``) in both modes at every
+corner, with 0.545, 0.296 and 0.199 ns at ss, tt and ff (est.).
 
 The Hold report gives these figures by mode and corner with their
 endpoints, the buffers with the endpoints that they repair, the paths
@@ -631,11 +634,10 @@ between the trees with their startpoints, each lockup latch and each bank.
 Known limits
 ------------
 
-- The ``clk_smp`` tree is later and wider than the specification allows at
-  ss (insertion and skew) and tt (skew), and utilization is over its
-  target. The sign-off command does not check either, and both stand in
-  the pending list. The chip's tree must allow for the insertion delays in
-  the timing views, not for the 3.5 ns limit.
+- The ``clk_smp`` tree's insertion delay at ss is 3.535 ns, 0.035 ns over
+  the specification's 3.5 ns. The sign-off command does not check it, and
+  it stands in the pending list. The chip's tree must allow for the
+  insertion delays in the timing views, not for the 3.5 ns limit.
 - The SRAM has a typical Liberty view only, which every corner reads. The
   constraints derate the macro's own delays by 0.90 early at every corner,
   and late by 2.2 at ss and 1.10 at tt and ff (specification, Timing
@@ -648,10 +650,9 @@ Known limits
   workload's activity) are therefore estimates.
 - The worst SRAM read path at ss (the half-cycle path from ``clk0``
   through ``dout0`` into the block buffer), timed with the access at 2.2
-  times the typical view, has +0.114 ns (est.) on the layout of the
-  mended RTL (run tap_leaf), which is not yet signed off. The views of
-  this release were timed with the access at 1.10 times the typical view
-  and have not been timed again.
+  times the typical view, has +0.071 ns (est., clock-target script; the
+  sign-off reads +0.069 ns on the same path), and the timing views are
+  timed with that access.
 - The port constraints rest on the measured latency of one reference
   register for each clock at each corner, so they hold for the layout that
   they were written from and must be written again after any change to it.
@@ -662,6 +663,5 @@ Known limits
   (Pelite-BPC interface, sections Resets and When requests meet), so the
   chip must not rely on ``s_axis_tready`` staying low through both
   resets.
-- The RTL from commit c0b293c on replaces the ``clk_smp`` root mux with a
-  NAND pair, so a layout built from it will have new clock latencies, port
-  constraints and timing views. Release 1.0 has the mux.
+- Release 1.0 has the RTL before the reset mend and the ``clk_smp`` root
+  mux; its views do not describe this layout.

@@ -40,7 +40,7 @@ typical view (est.).
 | Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 6e73010; 10f3315 |
 | Setup, func, ss / tt / ff | ≥ 0 | +0.069 / +2.511 / +3.323 ns | tap_leaf | 6e73010; 10f3315 |
 | Setup, shift, ss / tt / ff | ≥ 0 | +3.486 / +5.515 / +6.410 ns | tap_leaf | 6e73010; 10f3315 |
-| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.071 ns (est.), bank 7 `dout0[1]` | tap_leaf | 6e73010; 10f3315 |
+| SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.071 ns (est.), bank 7 `dout0[1]`, clock-target script; the sign-off reads +0.069 ns (est.) on the same path | tap_leaf | 6e73010; 10f3315 |
 | Hold, func, ss / tt / ff | ≥ 0 | +0.450 / +0.173 / +0.080 ns | tap_leaf | 6e73010; 10f3315 |
 | Hold, shift, ss / tt / ff | ≥ 0 | +0.265 / +0.140 / +0.080 ns | tap_leaf | 6e73010; 10f3315 |
 | Slew, capacitance | no pin over | none over | tap_leaf | 6e73010; 10f3315 |
