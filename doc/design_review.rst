@@ -340,8 +340,8 @@ measured, and its routed layout is not yet. The clock-target script is
        copies spread over 80 um, which was not taken), and 0.154 ns at tt
        on the routed layout before the ECO, behind a copy with three pins
        and 0.054 pF of routed wire. The tree stage's sets stop
-       halving below four registers, so two or three registers of a copy
-       can stand 120 to 233 um apart; the last ECO stage
+       halving below four registers, so a copy of two or three registers
+       stood 122 to 233 um from one of them on run tap_leaf; the last ECO stage
        (``flow/eco_final.tcl``) puts a new copy beside each register over
        120 um from its copy (6 copies on run tap_leaf). On run tap_leaf's
        final layout the sign-off's clock slew check reads 138.75 ps at

@@ -94,10 +94,11 @@ commit 10f3315).
 - `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
   script; listed in `signoff/pending`). The latest sinks are the output
   FIFO's entry registers, whose first-level inverters drive 21 to 31
-  gate-copy leaves.
+  gate-copy leaves. `make signoff` therefore exits 1 on this layout: the
+  sign-off command passes, and `check-clock` fails on this item.
 - The last ECO stage (`flow/eco_final.tcl`) mends a cause of the tree
-  stage: its sets of registers stop halving below four, so two or three
-  registers of one gate copy can lie over 200 um apart. `flow/cts.tcl` is
+  stage: its sets of registers stop halving below four, so a gate copy
+  stood 122 to 233 um from one of its two or three registers. `flow/cts.tcl` is
   not changed for it, and the stage adds 6 gate copies and moves 9
   registers and diodes to them after the tree stage, on this layout.
 - The layout was built stage by stage; a plain `make route` from the
