@@ -306,7 +306,16 @@ ff (0.218 ns), so only the insertion at ss is missed, by 0.035 ns;
 +0.544 ns at least (est., bank 4 ``din0[19]``); 25 hold buffers (0.06% of
 cell area). The layout picture (``make picture``) is this layout's GDS.
 
+Repeat: in a fresh checkout of commit c2602d9 (flow files as at 6e73010),
+with a copy of the build folder up to the antenna step and its route and
+final stamps removed, ``make route`` and ``make final`` (16:13 to 18:40, 8
+threads) ran the first ECO round, the second and the last ECO stage with
+the same violation counts in every router iteration and the same wire
+length as above. The DEF written from its ``6_final.odb`` is byte for byte
+that of the signed-off layout; the GDS differs in its date stamps. That
+copy was not signed off again.
+
 Not done: the stage's cause in the tree stage (sets of two or three
-registers) is not mended in ``flow/cts.tcl``; a plain ``make route`` from
-the antenna step has not been run since, and the detailed router at other
-thread counts does not repeat wire for wire.
+registers) is not mended in ``flow/cts.tcl``; the stages before the
+antenna step were not rerun, and the detailed router at other thread
+counts does not repeat wire for wire.

@@ -101,10 +101,12 @@ commit 10f3315).
   stood 122 to 233 um from one of its two or three registers. `flow/cts.tcl` is
   not changed for it, and the stage adds 6 gate copies and moves 9
   registers and diodes to them after the tree stage, on this layout.
-- The layout was built stage by stage; a plain `make route` from the
-  antenna step has not been rerun since the last ECO stage was added, and
-  the detailed router does not repeat wire for wire at another thread
-  count. ECO rounds 3 and 4 (`make route ECO_ROUNDS="2 3 4"`) stay in
+- The layout was built stage by stage. `make route` and `make final` from
+  the antenna step's database, in a fresh checkout of commit c2602d9 at 8
+  threads, gave a layout whose DEF is identical to the signed-off one (the
+  GDS differs in its date stamps only); the stages before the antenna step
+  were not rerun for it, and the detailed router does not repeat wire for
+  wire at another thread count. ECO rounds 3 and 4 (`make route ECO_ROUNDS="2 3 4"`) stay in
   `flow/eco_round.tcl` for layouts that two rounds leave short; this layout
   did not use them.
 
