@@ -308,7 +308,7 @@ cell area). The layout picture (``make picture``) is this layout's GDS.
 
 Repeat: in a fresh checkout of commit c2602d9 (flow files as at 6e73010),
 with a copy of the build folder up to the antenna step and its route and
-final stamps removed, ``make route`` and ``make final`` (16:13 to 18:40, 8
+final stamps removed, ``make route`` and ``make final`` (16:13 to 17:52, 8
 threads) ran the first ECO round, the second and the last ECO stage with
 the same violation counts in every router iteration and the same wire
 length as above. The DEF written from its ``6_final.odb`` is byte for byte
