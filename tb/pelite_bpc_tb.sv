@@ -541,6 +541,28 @@ module pelite_bpc_tb;
     end
   end
 
+  // After rst_smp_n the input must stay held until the link has taken the
+  // word on m_axis and any aborted trailer. rst_lnk_n clears both, so it ends
+  // the check, also when it meets the end of the rst_smp_n handshake.
+  bit held_input_check = 0;
+
+  always @(negedge rst_smp_n)
+    held_input_check = checks_armed;
+
+  always @(negedge rst_lnk_n)
+    held_input_check = 0;
+
+  always @(posedge smp_clock)
+    if (held_input_check && rst_smp_n && s_axis_tready) begin
+      held_input_check = 0;
+      if (m_axis_tvalid)
+        fail($sformatf("s_axis_tready rose after rst_smp_n before the link took %h%s from m_axis", m_axis_tdata,
+                       last_text(m_axis_tlast)));
+      else if (frame_open)
+        fail($sformatf("s_axis_tready rose after rst_smp_n with the frame of %s still open on m_axis",
+                       candidates[0].describe()));
+    end
+
   // ---------------------------------------------------------------------------
   // Input driver. Runs queue their beats and idle stretches here, and one
   // process drives them, so that Verilator builds the timed code only once.
@@ -1164,6 +1186,55 @@ module pelite_bpc_tb;
       end
       drain();
     end
+
+    // A closed frame's trailer waits on m_axis through the reset, held off by
+    // the link for 300 cycles. The next header may sit in the skid register.
+    queue_config(0, 1, 1);
+    queue_record(KIND_RANDOM);
+    queue_record(KIND_RANDOM);
+    // The word count is read after the edge's word is taken and before
+    // m_axis_tready is next driven, so the trailer cannot slip through.
+    while (!(frame_open && candidates[0].closed && frame_index == candidates[0].frame_words() - 1)) begin
+      @(posedge lnk_clock);
+      #(input_delay / 2);
+    end
+    ready_mode = READY_LOW;
+    wait (m_axis_tvalid);
+    if (!m_axis_tlast)
+      fail("bench fault: the trailer is not on m_axis ahead of rst_smp_n");
+    request_reset(1, 0, 0);
+    wait (!rst_smp_n);
+    repeat (300)
+      @(posedge lnk_clock);
+    ready_mode = READY_ALWAYS;
+    wait_recovered();
+    drain();
+
+    // A word of an open frame waits on m_axis through the reset. Once the
+    // flush is seen the link takes that word alone, and then holds off the
+    // aborted trailer for 300 cycles.
+    queue_config(0, 1, 2);
+    queue_record(KIND_WORST);
+    wait (frame_open && frame_index >= 4);
+    ready_mode = READY_LOW;
+    wait (!m_axis_tready);
+    wait (m_axis_tvalid);
+    if (m_axis_tlast)
+      fail("bench fault: a trailer is on m_axis ahead of rst_smp_n");
+    request_reset(1, 0, 0);
+    wait (!rst_smp_n);
+    repeat (SETTLE_EDGES + 4)
+      @(posedge lnk_clock);
+    ready_mode = READY_ALWAYS;
+    @(posedge lnk_clock);
+    ready_mode = READY_LOW;
+    repeat (300)
+      @(posedge lnk_clock);
+    if (!(m_axis_tvalid && m_axis_tlast && m_axis_tdata == ABORTED_TRAILER))
+      fail("bench fault: the aborted trailer is not waiting on m_axis");
+    ready_mode = READY_ALWAYS;
+    wait_recovered();
+    drain();
 
     // during a zero fill of a long record
     queue_config(0, 8, 1);
