@@ -35,21 +35,25 @@ $(VIEWS)/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-# The kit LEF has no antenna figures, so the copy adds the gate area that each
-# input drives, taken from the macro's SPICE view and confirmed by an extraction
-# of its GDS. The clock pins each drive one pinv_0 (W 1.12 and 0.36 um, L 0.15 um),
-# and every other input drives the D of one sky130_fd_bd_sram__openram_dff
-# (W 3 and 1 um, L 0.15 um). Each data output is the drain of the sense
-# amplifier's output inverter (sky130_fd_bd_sram__openram_sense_amp, W 1.26
-# and 0.65 um), 0.554 um2 of diffusion. Without it the antenna check reads
-# every read-data net at the ratio for no diffusion at all.
+# The kit LEF has no antenna figures, so the copy gives every input pin a gate
+# area of 0.06 um2. The flow's antenna check sees only the metal outside the
+# macro, while the metal inside it, from the pin to the gate that it drives,
+# adds to the ratio that the GDS shows; at 0.06 um2, a tenth of the D input's
+# gate that each non-clock input drives (sky130_fd_bd_sram__openram_dff,
+# W 3 and 1 um, L 0.15 um, from the macro's SPICE view), the flow's repair
+# leaves room for it. Each data output is the drain of the sense amplifier's
+# output inverter (sky130_fd_bd_sram__openram_sense_amp, W 1.26 and 0.65 um),
+# 0.554 um2 of diffusion. Without it the antenna check reads every read-data
+# net at the ratio for no diffusion at all. The recipe fails unless every
+# input has the gate area and every output the diffusion.
+SRAM_GATE_AREA = 0.06
 $(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e '/^NAMESCASESENSITIVE/d' \
-	    -e '/^ *PIN clk[01]$$/,/DIRECTION/s/INPUT ;$$/&\n      ANTENNAGATEAREA 0.222 ;/' \
-	    -e '/^ *PIN \(din0\|addr[01]\|wmask0\|csb[01]\|web0\)/,/DIRECTION/s/INPUT ;$$/&\n      ANTENNAGATEAREA 0.6 ;/' \
+	    -e 's/^\( *\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA $(SRAM_GATE_AREA) ;/' \
 	    -e '/^ *PIN dout[01]/,/DIRECTION/s/OUTPUT ;$$/&\n      ANTENNADIFFAREA 0.554 ;/' \
 	    $< > $@
+	test $$(grep -c 'ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $@) -eq $$(grep -c 'DIRECTION INPUT' $@) || { rm $@; exit 1; }
 	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $@) || { rm $@; exit 1; }
 	test $$(grep -c ANTENNADIFFAREA $@) -eq $$(grep -c 'DIRECTION OUTPUT' $@) || { rm $@; exit 1; }
 
