@@ -17,8 +17,14 @@ commit 6e73010, ``make route`` and ``make final``). The sign-off run and
 ``make handoff`` ran at commit 10f3315 (run record tap_leaf, section Last
 ECO stage). The sign-off command passes on it (SIGNOFF PASS, 29 checks
 passed), and its frozen, rebuilt, levels and faults checks do not apply to
-this block. The layout passes routing, antennas, DRC, LVS, parasitics,
-static IR drop and the clock-domain crossing check. It meets setup and
+this block. The layout passes routing, DRC, LVS, parasitics, static IR
+drop and the clock-domain crossing check. Its antenna check passes on the
+SRAM's LEF, but measured on the GDS with the metal and gates inside the
+SRAMs, two SRAM inputs are over the met3 ratio (bank 0 ``addr0[3]`` at 577
+and bank 7 ``addr0[7]`` at 479, against 400). The flow now gives every
+SRAM input 0.06 um2 of gate area for its repair, and the layout built with
+it (run gate_area) is not finished, so no layout without this fault can be
+handed off yet. It meets setup and
 hold in both modes at ss, tt and ff, no pin is over the slew or
 capacitance limit, and the clock slew at the registers and the port skew
 are within their limits. One target of the specification that our own

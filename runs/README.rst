@@ -335,6 +335,17 @@ uncertainties, on ideal clocks before the clock tree.
      - router 0 after each ECO round; sign-off routing, DRC and LVS pass
      - 441,109 (sign-off cell area)
 
+   * - gate_area (SRAM inputs at 0.06 um2 of antenna gate area)
+     - d1aa3e1 (RTL 3be7d31), from an empty build folder
+     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); antenna rounds running at this record
+     - 49,461 without taps after the global route's antenna repair, 2,669 diodes among them
+     - +0.001 after global routing (flow estimate)
+     - 0 after global routing (flow estimate)
+     - repaired at global routing (1 buffer)
+     - 86 (3D)
+     - router 0 after detailed routing; 181 nets over the antenna ratio
+     -
+
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
      - 9e9d257 (RTL 3be7d31) to the detailed route; antenna step and two
        ECO rounds at 5eabf71, whose sign-off at f2fe3ac was OPEN (clocks,

@@ -14,16 +14,17 @@ gating.
 *GDS of run tap_leaf after its last ECO stage, layout of commit 6e73010
 (`make route`, `make final`, `make picture`).*
 
-**The layout is signed off: `SIGNOFF PASS`, 29 checks passed.** The layout
-of the mended RTL (commit 3be7d31, `rst_smp_n` clears the smp side at a
-clock edge) with the SRAM read path timed at ss with the access at 2.2
-times the typical view (commit 1e7de53) is run tap_leaf: routed, through
-two ECO rounds and the last ECO stage (layout of commit 6e73010, `make
-route`), and signed off by the full sign-off run at commit 10f3315. Setup
-and hold are met at every corner in both modes, and the SRAM read path has
-+0.071 ns at ss (est.). One target that our own clock-target script checks
-stays missed and listed in `signoff/pending`: `clk_smp` insertion at ss,
-3.535 ns against 3.5 ns.
+**The sign-off passed on run tap_leaf's layout, but that layout breaks the
+antenna rule at two SRAM inputs.** Measured on its GDS with the metal and
+gates inside the SRAM macros, bank 0 `addr0[3]` and bank 7 `addr0[7]` read
+577 and 479 against 400 on met3. The flow and the sign-off read the SRAM
+from a copy of its LEF whose gate areas left that inner metal out, so both
+passed it. The copy now gives every SRAM input a gate area of 0.06 um2
+(commit d1aa3e1), and run gate_area builds the layout again with it from an
+empty build folder. That run had not ended at this commit: it reached
+its antenna rounds after detailed routing, and has no sign-off (run record gate_area). The figures below
+are run tap_leaf's (layout of commit 6e73010, signed off at commit 10f3315),
+whose RTL, constraints and other flow inputs the new run shares.
 
 ## Targets and results
 
@@ -37,7 +38,8 @@ typical view (est.).
 | Sign-off command | SIGNOFF PASS | PASS, 29 passed | tap_leaf | 6e73010; 10f3315 |
 | Outline | ≤ 3.50 mm², 1.98 to 2.02:1 | 3.483 mm², 2.001:1 | tap_leaf | 6e73010; 10f3315 |
 | Utilization, placed design | 46 ± 2% | 47.1%, held in CI (52.6% on the final layout, reported) | tap_leaf | 9e9d257; 10f3315 |
-| Routing, antennas, DRC, LVS | clean | clean | tap_leaf | 6e73010; 10f3315 |
+| Routing, DRC, LVS | clean | clean | tap_leaf | 6e73010; 10f3315 |
+| Antennas | no net over | clean in the sign-off; **2 nets over** on the GDS with the SRAMs' inner metal (577 and 479 against 400, met3) | tap_leaf | 6e73010 |
 | Setup, func, ss / tt / ff | ≥ 0 | +0.069 / +2.511 / +3.323 ns | tap_leaf | 6e73010; 10f3315 |
 | Setup, shift, ss / tt / ff | ≥ 0 | +3.486 / +5.515 / +6.410 ns | tap_leaf | 6e73010; 10f3315 |
 | SRAM read path setup, ss, access 2.2 × typical | ≥ 0 | +0.071 ns (est.), bank 7 `dout0[1]`, clock-target script; the sign-off reads +0.069 ns (est.) on the same path | tap_leaf | 6e73010; 10f3315 |
@@ -78,19 +80,32 @@ clock slew 138.9 ps at tt (run records route_band and release_1_0).
 NAND-pair clock select (commit c0b293c) and for the reset of the smp side
 on a clock edge (commit 3be7d31), passes its testbench, coverage, the
 reset race testbench (`make check-race`, which fails on the RTL before
-3be7d31), the four-state simulation and the proofs. The layout of that RTL
-with the SRAM read path timed at ss with the access at 2.2 times the
-typical view (run tap_leaf, layout of commit 6e73010) passes the sign-off
-command (`SIGNOFF PASS`, commit 10f3315): setup and hold are met at every
-corner in both modes, the read path has +0.071 ns at ss (est.), no pin is
-over its slew or capacitance limit, clock slew at tt is 138.75 ps, and
-`clk_smp` skew is met at every corner. The placed design meets the
-utilization target (47.1%). The hand-off views, the hold report and the
-port latency table are of this layout (`make handoff RUN_NAME=tap_leaf` at
-commit 10f3315).
+3be7d31), the four-state simulation and the proofs. Since commit e564b1d
+the testbench's `reset_smp` run also holds the rule that the input stays
+held after `rst_smp_n` until the link has taken the word on `m_axis` and
+any aborted trailer, with a trailer and an aborted trailer held on the port
+for 300 cycles. It fails on a framer whose `drained` ignores the output
+and skid registers once no frame is open at the port, which passed every
+test before. The layout of that RTL with the SRAM read path timed at ss
+with the access at 2.2 times the typical view (run tap_leaf, layout of
+commit 6e73010) passes the sign-off command (`SIGNOFF PASS`, commit
+10f3315): setup and hold are met at every corner in both modes, the read
+path has +0.071 ns at ss (est.), no pin is over its slew or capacitance
+limit, clock slew at tt is 138.75 ps, and `clk_smp` skew is met at every
+corner. The placed design meets the utilization target (47.1%). The
+hand-off views, the hold report and the port latency table are of this
+layout (`make handoff RUN_NAME=tap_leaf` at commit 10f3315).
 
 **Open.**
 
+- Run tap_leaf's layout breaks the antenna rule at bank 0 `addr0[3]` and
+  bank 7 `addr0[7]` (577 and 479 against 400 on met3) when its GDS is
+  measured with the SRAMs' inner metal and gates. The project has no such
+  measurement of its own: the flow and the sign-off read the SRAMs' LEF,
+  whose copy now gives every input 0.06 um2 of gate area so that the
+  repair leaves room for the inner metal. Run gate_area, the layout built
+  again with that copy, reached its antenna rounds after detailed routing at this commit and is not signed
+  off, so no layout of the current flow is signed off yet.
 - `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
   script; listed in `signoff/pending`). The latest sinks are the output
   FIFO's entry registers, whose first-level inverters drive 21 to 31
@@ -110,7 +125,7 @@ commit 10f3315).
   `flow/eco_round.tcl` for layouts that two rounds leave short; this layout
   did not use them.
 
-Run records tap_leaf, reset_edge and balanced_tree and the History of the
+Run records gate_area, tap_leaf, reset_edge and balanced_tree and the History of the
 band layout give the details.
 
 ## Building and testing
