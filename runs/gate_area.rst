@@ -22,7 +22,10 @@ d1aa3e1, 8 threads to global routing, the router at 12).
 Global route
 ------------
 
-Synthesis to global routing took 63 minutes (12:02 to 13:05). The
+Synthesis to global routing took 63 minutes (12:02 to 13:05). CI
+(``.ci/run`` in a clean clone of commit bd7e7dc, empty home folder, at low
+priority beside the antenna step) passed: bench 17 of 17, coverage,
+mutants 2 of 2 and the reset race testbench. The
 global route ended with the same 3D overflow as run tap_leaf's (86), and
 its repair left setup at +0.001 ns and one hold buffer (flow estimate).
 The antenna repair after it found 788 nets over the ratio and put in
@@ -53,13 +56,19 @@ run tap_leaf), 20 of them nets to SRAM inputs.
 Antenna step
 ------------
 
-The first round put in 385 diodes and rerouted from 16:18; the step was still running at this record.
+``make build/flow/stamps/antenna.done`` at 12 threads from 16:16. The
+first round put in 385 diodes for the 181 nets and rerouted from 16:18:
+5,690 violations after iteration 0, then 2,244, 1,814, 1,074, 862, 740,
+638, 557 and 492 after iteration 8 at 17:18 (run tap_leaf's first round
+went from 5,482 to 0 in 28 iterations). The session ended the run there,
+so the step wrote no database; the next start begins again from
+``5_2_route_drt.odb``.
 
 Not done
 --------
 
-The ECO rounds, the last ECO stage, fill, GDS and the sign-off were not
-reached in this session, so this run has no timing after detailed routing
+The rest of the antenna step, the ECO rounds, the last ECO stage, fill,
+GDS and the sign-off were not reached, so this run has no timing after detailed routing
 and no sign-off. Whether 0.06 um2 leaves enough room for the metal inside
 the macros was not measured here, since the project has no check that
 reads the macros' inner metal from the GDS.

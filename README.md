@@ -21,8 +21,9 @@ gates inside the SRAM macros, bank 0 `addr0[3]` and bank 7 `addr0[7]` read
 from a copy of its LEF whose gate areas left that inner metal out, so both
 passed it. The copy now gives every SRAM input a gate area of 0.06 um2
 (commit d1aa3e1), and run gate_area builds the layout again with it from an
-empty build folder. That run had not ended at this commit: it reached
-its antenna rounds after detailed routing, and has no sign-off (run record gate_area). The figures below
+empty build folder. That run had not ended at this commit: its detailed
+route is clean, its first antenna round was still rerouting, and it has no
+sign-off (run record gate_area). The figures below
 are run tap_leaf's (layout of commit 6e73010, signed off at commit 10f3315),
 whose RTL, constraints and other flow inputs the new run shares.
 
@@ -104,8 +105,9 @@ layout (`make handoff RUN_NAME=tap_leaf` at commit 10f3315).
   measurement of its own: the flow and the sign-off read the SRAMs' LEF,
   whose copy now gives every input 0.06 um2 of gate area so that the
   repair leaves room for the inner metal. Run gate_area, the layout built
-  again with that copy, reached its antenna rounds after detailed routing at this commit and is not signed
-  off, so no layout of the current flow is signed off yet.
+  again with that copy, has a clean detailed route and had not finished
+  its first antenna round at this commit. No layout of the current flow
+  is signed off yet.
 - `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
   script; listed in `signoff/pending`). The latest sinks are the output
   FIFO's entry registers, whose first-level inverters drive 21 to 31
