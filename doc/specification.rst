@@ -1205,7 +1205,7 @@ request and packer registers, and put a stale or half-cleared word on
 fails on the RTL before the change. The testbench's runs, coverage and the
 mutant check were run again on this commit and gave the figures above
 (run record reset_edge). Equivalence is checked on the final netlist of
-its layout, which is not made yet.
+its layout.
 
 The final outline is the die of the band floorplan: 2,639.94 x
 1,319.20 µm (2.001:1, 3.483 mm²), with a core of 2,619.70 x 1,297.44 µm.
