@@ -337,13 +337,13 @@ uncertainties, on ideal clocks before the clock tree.
 
    * - gate_area (SRAM inputs at 0.06 um2 of antenna gate area)
      - d1aa3e1 (RTL 3be7d31), from an empty build folder
-     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); first antenna round (385 diodes) rerouting, 492 violations after 9 iterations when the session ended it
+     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); antenna step (4 rounds, 472 diodes, 2 h 51 min, after a first start that the session ended); ECO rounds from the antenna step's database
      - 49,461 without taps after the global route's antenna repair, 2,669 diodes among them
      - +0.001 after global routing (flow estimate)
      - 0 after global routing (flow estimate)
      - repaired at global routing (1 buffer)
      - 86 (3D)
-     - router 0 after detailed routing, with 181 nets over the antenna ratio
+     - router 0 after detailed routing (181 nets over the antenna ratio) and after each antenna round (0 over)
      -
 
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)

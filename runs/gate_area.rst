@@ -37,7 +37,8 @@ The antenna repair after it found 788 nets over the ratio and put in
    [INFO GRT-0015] Inserted 157 diodes.
    [INFO ANT-0002] Found 9 net violations.
 
-598 of the diodes sit on 112 SRAM input nets. The most, 36, are on
+553 of the diodes sit on 67 nets to SRAM inputs, and 45 on 45 read-data
+nets from SRAM outputs. The most, 36, are on
 ``net18973``, which one ``buf_12`` drives to ``addr0[2]`` of banks 6 and
 7, 740 um apart.
 
@@ -51,18 +52,85 @@ counts after iterations 0 to 25 were 62,181, 44,204, 41,751, 17,985,
 8,251, 5,394, 3,731, 2,762, 2,060, 1,947, 1,098, 593, 274, 215, 155, 113,
 78, 81, 11, 11, 10, 10, 1, 1, 1 and 0. The routed database has 2,664,626
 um of wire and 421,774 vias. 181 nets were over the antenna ratio (157 in
-run tap_leaf), 20 of them nets to SRAM inputs.
+run tap_leaf), 17 of them at SRAM input pins.
 
 Antenna step
 ------------
 
-``make build/flow/stamps/antenna.done`` at 12 threads from 16:16. The
-first round put in 385 diodes for the 181 nets and rerouted from 16:18:
-5,690 violations after iteration 0, then 2,244, 1,814, 1,074, 862, 740,
-638, 557 and 492 after iteration 8 at 17:18 (run tap_leaf's first round
-went from 5,482 to 0 in 28 iterations). The session ended the run there,
-so the step wrote no database; the next start begins again from
-``5_2_route_drt.odb``.
+``make build/flow/stamps/antenna.done`` at 12 threads. A first start at
+16:16 was ended by the session after the first round's ninth reroute
+iteration (492 violations at 17:18) and wrote no database. The second
+start ran from the saved detailed route, 19:14 to 22:05 (2 h 51 min),
+with nothing else on the machine but a small KLayout job, and repeated the
+first start's counts. Four rounds brought the nets over the ratio to 0::
+
+   round  nets  diodes  reroute violations, first and later iterations
+   1      181   385     5,690, 2,244, 1,814, 1,074, 862 ... 47, 5, 5, 5, 0 (20 iterations)
+   2       14    59     1,714, 453, 323, 95, 73, 53, 49, 48, 48, 0 (10)
+   3        4    27     478, 121, 95, 0 (4)
+   4        1     1     6, 0 (2)
+
+   [INFO FLW-1012] 4 antenna rounds after detailed routing.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first round's reroute slowed to 8 to 11 minutes an iteration between
+iterations 9 and 13 (about two cores busy out of twelve), because its last
+violations lay in one window: met1 shorts at x 740 to 1,210 um, y 600 to
+800 um, the block-buffer quarters, read rotator and sign and magnitude
+unit that run reset_edge's router also struggled with. Run tap_leaf's four
+rounds put in 243 diodes; this run's put in 472, 216 of them on 72 nets
+to SRAM inputs (769 diodes on those nets in all, up to 44 on one). The result has 2,670,326 um of wire
+and 423,886 vias (``5_2_route_before_eco.odb``).
+
+Antennas on the GDS
+-------------------
+
+The sign-off's antenna check, like the flow's, reads the SRAM from the LEF
+copy and so sees neither the macro's inner metal nor its real gates. To
+see whether 0.06 um2 leaves enough room, the layouts were also measured
+with a KLayout script written for this purpose and kept outside the
+repository, since the project writes no antenna check of its own. It
+builds the connectivity of the GDS flat (``LayoutToNetlist``) once for each
+metal, with the layers up to that metal only, and holds each net's side
+area (perimeter times the layer's thickness) over its gate area (poly over
+diffusion) to the technology LEF's ratio, with the diffusion tables for the
+diffusion that the net joins at that stage. On four small made-up layouts
+it flagged the long met3 wire on a gate (646.4 against 400) and the same
+wire with a diode joined only through met4, and passed the short wire and
+the diode joined through li1.
+
+On the kit's GDS of the macro, each SRAM input reaches 0.6 um2 of gate
+(0.222 um2 on ``clk0`` and ``clk1``) and no diffusion. The metal from the
+pin to those gates is up to 114.4 um2 of met3 side area on the met3
+address pins (``addr0[7]``; ``clk0`` 50.2 um2) and up to 95.8 um2 of met4 on
+the met4 pins (``addr1[7]``). The rule therefore leaves at least 125.6 um2
+of met3 outside the macro for an address pin (400 x 0.6 - 114.4) and 38.6
+um2 for ``clk0``, while the flow, at 0.06 um2, allows 24 um2 on a net
+without diodes. On a net with more pins or a diode, the rule's limit grows
+at least as much as the flow's, so every SRAM input net that the flow
+passes also passes on the GDS.
+
+The GDS of each layout was streamed from its database by the flow's own
+merge step, in a build variant of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Nets over, by metal
+     - At SRAM pins
+   * - Detailed route, before the antenna step (``5_2_route_drt.odb``)
+     - 174: met1 8, met2 11, met3 155 (the flow's check: 181)
+     - 4: bank 0 ``addr0[7]`` 1,032.3, ``addr0[3]`` 884.4 and ``addr0[2]``
+       666.5, bank 7 ``addr0[5]`` 739.7 on met3 against 400
+   * - After the antenna step (``5_2_route_before_eco.odb``)
+     - none on li1 to met5 or the cuts, but for the supply net ``VDD`` on met1
+     - none
+
+The ``VDD`` figure (12,223.7 against 11,600, with 587 um2 of diffusion) is
+past the diffusion table's last point (22.5 um2), where the script keeps
+the table's last value; it is a supply net, tied to every cell's
+diffusion. The measurement takes 8.5 minutes and 1 GB at two threads.
 
 Not done
 --------
