@@ -337,7 +337,7 @@ uncertainties, on ideal clocks before the clock tree.
 
    * - gate_area (SRAM inputs at 0.06 um2 of antenna gate area)
      - d1aa3e1 (RTL 3be7d31), from an empty build folder
-     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); antenna step (4 rounds, 472 diodes, 2 h 51 min, after a first start that the session ended); ECO rounds from the antenna step's database
+     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); antenna step (4 rounds, 472 diodes, 2 h 51 min, after a first start that the session ended); first ECO round's reroute (1,955 nets, 0 violations after 22 iterations), its first antenna round's reroute stopped at 134 violations
      - 49,461 without taps after the global route's antenna repair, 2,669 diodes among them
      - +0.001 after global routing (flow estimate)
      - 0 after global routing (flow estimate)

@@ -132,11 +132,45 @@ past the diffusion table's last point (22.5 um2), where the script keeps
 the table's last value; it is a supply net, tied to every cell's
 diffusion. The measurement takes 8.5 minutes and 1 GB at two threads.
 
+ECO, first round
+----------------
+
+``make final`` (8 threads) went on from the antenna step's database at
+22:05. On the detailed route's extraction the flow's constraints read
+-0.46 ns of setup (TNS -14.22 ns) and +0.03 ns of hold (run tap_leaf:
+-0.44 and +0.03 ns). The leaf step changed all eight ``clk0`` leaves and
+put ``clk0`` at 2.970 to 3.099 ns against the earliest register's 2.967 ns
+at ss. Then 163 read-data buffers moved to their pins, 430 drivers were
+sized for slew, 19 repeaters and 38 buffers beside drivers were added,
+setup repair resized 64 cells (-0.304 to +0.104 ns against its 0.2 ns
+margin) and hold repair added 3 buffers, as in run tap_leaf within a few
+cells. 1,955 nets were rerouted (1,939 in run tap_leaf). That reroute went
+from 18,934 violations after iteration 0 to 0 after iteration 22, at 2 to
+10 minutes an iteration, 22:20 to 00:00 (run tap_leaf's: 19,179 to 0 in 20
+iterations)::
+
+   18,934, 7,446, 6,510, 4,041, 2,836, 2,026, 1,356, 1,086, 931, 819, 438,
+   237, 117, 87, 33, 29, 29, 29, 17, 11, 11, 3, 0
+
+The ECO's first antenna round then found 27 nets over the ratio and put in
+43 diodes (run tap_leaf: 34), and its reroute of the 1,967 nets went from
+3,364 violations to 1,205, 1,028, 462, 277, 267, 250, 198 and 134 after
+iteration 8, at 00:33.
+
+The RTL's own checks ran beside the ECO on the same RTL (``make
+check-race check-fourstate check-proofs``, 22:24 to 23:16): reset race
+(10 seeds), four-state and the three proofs passed.
+
 Not done
 --------
 
-The rest of the antenna step, the ECO rounds, the last ECO stage, fill,
-GDS and the sign-off were not reached, so this run has no timing after detailed routing
-and no sign-off. Whether 0.06 um2 leaves enough room for the metal inside
-the macros was not measured here, since the project has no check that
-reads the macros' inner metal from the GDS.
+The run was stopped there for the session's end, at 00:33, so the ECO's
+antenna rounds, the second ECO round, the last ECO stage, fill, GDS and
+the sign-off were not reached and no database after the antenna step was
+written. This run therefore has no final layout and no sign-off. The next
+start runs ``make final`` from the antenna step's saved database
+(``5_2_route_before_eco.odb``) if the build folder is kept; at this
+session's pace the ECO takes about three hours and the sign-off a quarter
+of an hour more. The GDS measurement above is of the layout after the
+antenna step; the ECO reroutes about 1,950 nets and runs its own antenna
+rounds, so the final GDS must be measured again.
