@@ -22,9 +22,10 @@ drop and the clock-domain crossing check. Its antenna check passes on the
 SRAM's LEF, but measured on the GDS with the metal and gates inside the
 SRAMs, two SRAM inputs are over the met3 ratio (bank 0 ``addr0[3]`` at 577
 and bank 7 ``addr0[7]`` at 479, against 400). The flow now gives every
-SRAM input 0.06 um2 of gate area for its repair, and the layout built with
-it (run gate_area) is not finished, so no layout without this fault can be
-handed off yet. It meets setup and
+SRAM input 0.06 um2 of gate area for its repair. The layout built with it
+(run gate_area) is finished but fails the sign-off on 11 antenna nets at
+the turned banks' data inputs and on 4 slew pins, so no layout without
+this fault can be handed off yet. It meets setup and
 hold in both modes at ss, tt and ff, no pin is over the slew or
 capacitance limit, and the clock slew at the registers and the port skew
 are within their limits. One target of the specification that our own

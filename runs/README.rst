@@ -337,14 +337,14 @@ uncertainties, on ideal clocks before the clock tree.
 
    * - gate_area (SRAM inputs at 0.06 um2 of antenna gate area)
      - d1aa3e1 (RTL 3be7d31), from an empty build folder
-     - detailed route (0 violations after 26 iterations, 3 h 5 min at 12 threads); antenna step (4 rounds, 472 diodes, 2 h 51 min, after a first start that the session ended); first ECO round's reroute (1,955 nets, 0 violations after 22 iterations), its first antenna round's reroute stopped at 134 violations
-     - 49,461 without taps after the global route's antenna repair, 2,669 diodes among them
-     - +0.001 after global routing (flow estimate)
-     - 0 after global routing (flow estimate)
-     - repaired at global routing (1 buffer)
+     - final layout, rebuilt from an empty build folder at 8b6775f with the same figures at every stage (detailed route 1 h 33 min, antenna step 1 h 24 min, ECO 2 h 20 min on the second machine); sign-off FAIL: antenna (11 nets to the turned banks' met4 din0 pins, behind their pin escapes) and electrical (4 slew pins at ss, 0.786 ns against 0.75); own checks pass but for clk_smp insertion at ss (3.530 ns)
+     - 50,054 placed (sign-off)
+     - +0.105 signed off (func, ss); +2.511 at tt, +3.314 at ff
+     - 0 signed off
+     - +0.443 / +0.169 / +0.083 func, +0.083 shift at ff, signed off
      - 86 (3D)
-     - router 0 after detailed routing (181 nets over the antenna ratio) and after each antenna round (0 over)
-     -
+     - router 0 after each step; sign-off routing, DRC and LVS pass; 11 nets over the antenna ratio after the pin escapes join
+     - 453,205 (sign-off cell area)
 
    * - tap_leaf (clk0 leaves on their own first-level drivers, blockage from x 800 um)
      - 9e9d257 (RTL 3be7d31) to the detailed route; antenna step and two

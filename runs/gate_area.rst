@@ -127,6 +127,12 @@ merge step, in a build variant of its own:
      - none on li1 to met5 or the cuts, but for the supply net ``VDD`` on met1
      - none
 
+The layout after the antenna step does not yet hold the turned banks'
+pin escapes, which join their nets only at the end of the ECO, so the
+nets to those banks' met4 data pins end 0.5 um short of the pin in that
+GDS and reach no SRAM gate there. Its clean figure at SRAM pins therefore
+does not cover them (see Turned banks' data pins).
+
 The ``VDD`` figure (12,223.7 against 11,600, with 587 um2 of diffusion) is
 past the diffusion table's last point (22.5 um2), where the script keeps
 the table's last value; it is a supply net, tied to every cell's
@@ -161,16 +167,245 @@ The RTL's own checks ran beside the ECO on the same RTL (``make
 check-race check-fourstate check-proofs``, 22:24 to 23:16): reset race
 (10 seeds), four-state and the three proofs passed.
 
-Not done
+Rebuild from the committed files
+--------------------------------
+
+The build folder was gone at the next session's start (the machine had
+been replaced), so the run was built again with ``make final`` from an
+empty build folder at commit 8b6775f, whose flow inputs are those of
+commit d1aa3e1, on a machine of the same kind, at the same thread counts.
+Every stage repeated the first build's figures: the global route's antenna
+repair (788 nets, then 2,083, 429 and 157 diodes, 9 nets left), the
+detailed route's violations after each of its 26 iterations (62,181 to 0),
+the four antenna rounds with their diodes and reroute counts, the ECO's
+leaf sizes and repairs, its reroute of 1,955 nets (18,934 to 0 in 22
+iterations) and its first antenna round (27 nets, 43 diodes, 3,364 to 134
+violations after 8 iterations). The times were shorter on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build
+     - Rebuild
+   * - Synthesis to global route (8 threads)
+     - 63 min
+     - 18 min (06:39 to 06:57)
+   * - Detailed route (12 threads)
+     - 3 h 5 min
+     - 1 h 33 min (06:57 to 08:30)
+   * - Antenna step (12 threads)
+     - 2 h 51 min
+     - 1 h 24 min (08:31 to 09:55)
+   * - ECO reroute of 1,955 nets (8 threads)
+     - 1 h 40 min
+     - about 1 h (10:00 to 11:00)
+
+Run tap_leaf's layout was built again beside it, at low priority, from a
+checkout of commit 10f3315 (the same flow with the SRAM inputs at 0.6 and
+0.222 um2), for the sign-off's antenna check with the current LEF copy.
+
+Rest of the ECO and final layout
+--------------------------------
+
+.. image:: gate_area_final.png
+
+*GDS of run gate_area after its last ECO stage (``make picture``).*
+
+The rebuild went on past the first build's stop. The first round's
+antenna reroute reached 0 after 15 iterations (3,364 to 134, 129, 104, 95,
+76, 66, 66, 66 and 0), a second antenna round put 4 diodes on 2 nets
+(192 to 0 in 6 iterations), and the third found none. The second round
+sized 43 drivers for slew, resized 3 cells for setup and added 8 hold
+buffers, and rerouted 164 nets (1,681 to 0 in 7 iterations). The last ECO
+stage moved 42 tie cells to their bank pins, added 6 gate copies and
+rerouted 69 nets (1,347 to 0 in 8 iterations), with one antenna round of 3
+diodes on 2 nets. Fill, the final report and the GDS ended at 12:20, so
+the whole ECO took 2 h 20 min on this machine. The flow's own timing after
+each step, on its extraction (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst setup
+     - Worst hold
+     - Run tap_leaf
+   * - First round
+     - +0.07
+     - +0.06
+     -
+   * - Second round
+     - +0.11
+     - +0.08
+     -
+   * - Last ECO stage
+     - +0.11
+     - +0.08
+     - +0.07 / +0.08 (its rebuild, below)
+
+Turned banks' data pins
+-----------------------
+
+After each reroute the flow joins the escapes of the turned banks' met4
+data pins (bank 0 at the northwest corner and bank 7 at the southeast
+corner) and checks the antennas again. With the SRAM inputs at 0.06 um2,
+that check found 14 nets over after the first and second rounds and 11
+after the last ECO stage, all on the met4 data inputs of the turned banks
+(run tap_leaf's rebuild, at 0.6 um2: 0)::
+
+   [INFO FLW-0973] Pin escapes: wires of 150 escapes added.
+   [INFO ANT-0002] Found 11 net violations.
+
+Each is a net from one placement buffer to one ``din0`` pin with a long
+met4 run (111 to 232 um on the seven whose wires were summed from the
+final DEF (``net18916`` to bank 0 ``din0[28]``: 232.1 um of met4,
+68.3 of met3, 19.9 of met2)). While the router and the antenna repair run,
+the flow replaces each escaped bank pin by a block pin with the escape's
+shapes, so that the router can reach it. The net then has no gate at all,
+and the repair has nothing to protect. The escapes join the nets only
+after the last antenna round, so the SRAM input's 0.06 um2 is counted only
+by the check that follows, which repairs nothing. At 0.6 um2 the same
+metal stayed under the ratio, which is why runs tap_leaf and route_band
+never showed it. The fix belongs in the flow's escape step, so that the
+repair sees the bank's gate on these nets, and it was not made in this run.
+
+Sign-off
 --------
 
-The run was stopped there for the session's end, at 00:33, so the ECO's
-antenna rounds, the second ECO round, the last ECO stage, fill, GDS and
-the sign-off were not reached and no database after the antenna step was
-written. This run therefore has no final layout and no sign-off. The next
-start runs ``make final`` from the antenna step's saved database
-(``5_2_route_before_eco.odb``) if the build folder is kept; at this
-session's pace the ECO takes about three hours and the sign-off a quarter
-of an hour more. The GDS measurement above is of the layout after the
-antenna step; the ECO reroutes about 1,950 nets and runs its own antenna
-rounds, so the final GDS must be measured again.
+``signoff run signoff/pelite_bpc.toml -j 10`` on the final layout, 12:21
+to 12:36, without ``--record``: SIGNOFF FAIL, with antenna and
+electrical failed and every other check passed or not applicable::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 11 nets break an antenna rule: net18622 on met4 at
+           u_bank_array.bank7.u_sram/din0[4] (ratio 3091.33, at most 2778.20),
+           net18923 on met4 at u_bank_array.bank0.u_sram/din0[17] (ratio
+           4088.67, at most 2956.40), ...
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 4 pins over; worst _38375_/Y 0.7864 ns
+           (at most 0.75), _38380_/A 0.7864 ns (at most 0.75)
+
+Setup and hold are met at every corner in both modes, DRC, LVS,
+routing, crossings, equivalence and IR drop pass, with these figures
+(run tap_leaf's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - ss
+     - tt
+     - ff
+   * - Setup, func
+     - +0.105 (+0.069)
+     - +2.511 (+2.511)
+     - +3.314 (+3.323)
+   * - Hold, func
+     - +0.443 (+0.450)
+     - +0.169 (+0.173)
+     - +0.083 (+0.080)
+   * - Setup, shift
+     - +3.456 (+3.486)
+     - +5.493 (+5.515)
+     - +6.398 (+6.410)
+   * - Hold, shift
+     - +0.272 (+0.265)
+     - +0.144 (+0.140)
+     - +0.083 (+0.080)
+
+The final layout has 2,671,374 um of wire and 426,858 vias, and the
+workload's power at tt is 110.30 mW (run tap_leaf: 110.24 mW).
+
+The antenna failures are the 11 nets above. The slew failures are two
+nets at ss: ``_38375_`` to ``_38380_`` (0.786 ns) and ``_44744_`` to
+``_44752_`` (0.76 ns in the flow's report). The second ECO round's report
+already listed both, and run tap_leaf's layout had none, so a third ECO
+round (``ECO_ROUNDS="2 3"``) is the flow's own means for them.
+
+Our own checks on the same layout (``make check-scan check-clock
+check-floorplan``, and ``check-race check-fourstate check-proofs`` on the
+unchanged RTL at 10:17 to 10:36) pass, but for the clock targets, which
+miss only the ``clk_smp`` insertion at ss again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss unless named
+     - Run gate_area
+     - Run tap_leaf
+   * - ``clk_smp`` insertion, func (limit 3.5 ns)
+     - 3.530 ns, missed
+     - 3.535 ns, missed
+   * - ``clk_smp`` skew (limit 0.6 ns)
+     - 0.558 ns
+     - 0.547 ns
+   * - ``clk_lnk`` insertion / skew
+     - 1.732 / 0.096 ns
+     - 1.743 / 0.093 ns
+   * - ``clk_smp`` insertion / skew at tt
+     - 1.995 / 0.308 ns
+     - 2.001 / 0.305 ns
+   * - SRAM read path setup (est.)
+     - +0.108 ns, bank 7 ``dout0[4]``
+     - +0.071 ns, bank 7 ``dout0[1]``
+   * - Hold, func
+     - +0.442 ns
+     - +0.450 ns
+   * - Scan shift
+     - 8 chains, 1,247 cycles, pass
+     - the same
+   * - Utilization, final layout (reported)
+     - 52.8%
+     - 52.6%
+
+Run tap_leaf's layout with the current copy
+-------------------------------------------
+
+The rebuild of run tap_leaf's layout from commit 10f3315 repeated its
+recorded figures (29 detailed-route iterations, 243 diodes in the antenna
+step, 42 tie cells and 6 gate copies in the last ECO stage). The
+sign-off reads the SRAM's antenna figures from the database, which holds
+the LEF that the flow read, so run on that database as it stands
+(``signoff run signoff/pelite_bpc.toml -D variant=tapleaf --only
+antenna``, on a link to that build's results) its antenna check passes
+at 0.6 um2. The layout's DEF (written by that run) was therefore read
+again with the flow's technology and cell LEFs and the current SRAM copy
+into a database of its own (variant ``tapleaf_lef``), and the same check
+on it fails on 48 nets, 44 of them at SRAM pins, among them the two that
+the GDS showed::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 48 nets break an antenna rule: net17810 on met3 at
+           u_bank_array.bank7.u_sram/csb0 (ratio 3069.73, at most 400.00), ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pin
+     - Sign-off check, current copy
+     - GDS with the macro's inner metal
+   * - ``net18968``
+     - bank 0 ``addr0[3]``
+     - met3 3,810.93 against 400
+     - met3 577 against 400
+   * - ``net18774``
+     - bank 7 ``addr0[7]``
+     - met3 2,732.67 against 400, met4 4,390.40 against 3,134.60
+     - met3 479 against 400
+
+At 0.06 um2 the first figure means 228.7 um2 of met3 side area outside
+the macro. With up to 114.4 um2 inside and 0.6 um2 of gate that gives
+about 572, of the same size as the GDS's 577.
+
+Open
+----
+
+No layout built with the SRAM inputs at 0.06 um2 is signed off. This
+layout fails the sign-off on 11 antenna nets at the turned banks' data
+inputs, which the flow's repair cannot see, and on 4 slew pins at ss.
+The flow's escape step must let the antenna repair see the bank's gate,
+and the ECO then runs again from the antenna step's database
+(``5_2_route_before_eco.odb``, about 2 h 20 min on this machine) with a
+third round for the slew.

@@ -20,16 +20,15 @@ gates inside the SRAM macros, bank 0 `addr0[3]` and bank 7 `addr0[7]` read
 577 and 479 against 400 on met3. The flow and the sign-off read the SRAM
 from a copy of its LEF whose gate areas left that inner metal out, so both
 passed it. The copy now gives every SRAM input a gate area of 0.06 um2
-(commit d1aa3e1), and run gate_area builds the layout again with it from an
-empty build folder. Its detailed route and antenna step are done (0
-violations, 0 nets over the ratio), and the GDS of that layout, measured
-the same way, has no net over at any SRAM pin, where the detailed route
-before the antenna step had 4 (run record gate_area, section Antennas on
-the GDS). Its first ECO round was stopped in its antenna reroute at this
-commit, so it has no
-final layout or sign-off yet. The figures below
-are run tap_leaf's (layout of commit 6e73010, signed off at commit 10f3315),
-whose RTL, constraints and other flow inputs the new run shares.
+(commit d1aa3e1); read with it, the same layout fails the sign-off's
+antenna check on 48 nets. Run gate_area, the layout built with that copy,
+is finished (layout of commit 8b6775f, whose flow is that of d1aa3e1) but
+not signed off: the sign-off fails on 11 antenna nets at the data inputs
+of the two turned banks, which the flow's repair cannot see behind their
+pin escapes, and on 4 pins up to 0.036 ns over the slew limit at ss (run record
+gate_area). The hand-off therefore stays run tap_leaf's, and the figures
+below are its own (layout of commit 6e73010, signed off at commit
+10f3315).
 
 ## Targets and results
 
@@ -107,15 +106,20 @@ layout (`make handoff RUN_NAME=tap_leaf` at commit 10f3315).
   bank 7 `addr0[7]` (577 and 479 against 400 on met3) when its GDS is
   measured with the SRAMs' inner metal and gates. The flow and the
   sign-off read the SRAMs' LEF, whose copy now gives every input 0.06 um2
-  of gate area so that the repair leaves room for the inner metal. On a net
-  to one SRAM pin without a diode, the rule allows 125.6 um2 of met3 side
-  area outside the macro at an address pin and 38.6 um2 at `clk0`, and the
-  flow now allows 24 um2. Run gate_area, the layout built again with that copy, has
-  a clean detailed route and antenna step, and its GDS at that stage has no
-  net over at an SRAM pin. That measurement was made with a KLayout script
-  kept outside the repository, since the project writes no antenna check of
-  its own. The run's ECO rounds had not finished at this commit, so no
-  layout of the current flow is signed off yet.
+  of gate area so that the repair leaves room for the inner metal. On a
+  net to one SRAM pin without a diode, the rule allows 125.6 um2 of met3
+  side area outside the macro at an address pin and 38.6 um2 at `clk0`,
+  and the flow now allows 24 um2. Run gate_area, the layout built with
+  that copy, is finished and fails the sign-off on two items. Its antenna
+  check finds 11 nets over, each from a buffer to a met4 `din0` pin of
+  bank 0 or bank 7 with a long met4 run (111 to 232 um on the seven
+  measured): while the router and the
+  antenna repair run, the flow puts a block pin in place of each turned
+  bank's escaped data pin, so the repair sees no gate on those nets. Its
+  electrical check finds 4 pins at ss over the 0.75 ns slew limit (up to
+  0.786 ns), which a third ECO round is meant for. The measurement on the
+  GDS uses a KLayout script kept outside the repository, since the project
+  writes no antenna check of its own.
 - `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
   script; listed in `signoff/pending`). The latest sinks are the output
   FIFO's entry registers, whose first-level inverters drive 21 to 31
