@@ -265,9 +265,8 @@ the flow replaces each escaped bank pin by a block pin with the escape's
 shapes, so that the router can reach it. The net then has no gate at all,
 and the repair has nothing to protect. The escapes join the nets only
 after the last antenna round, so the SRAM input's 0.06 um2 is counted only
-by the check that follows, which repairs nothing. At 0.6 um2 the same
-metal stayed under the ratio, which is why runs tap_leaf and route_band
-never showed it. The fix belongs in the flow's escape step, so that the
+by the check that follows, which repairs nothing. At 0.6 um2 the flow's check after the escapes found
+no net over in run tap_leaf's rebuild. The fix belongs in the flow's escape step, so that the
 repair sees the bank's gate on these nets, and it was not made in this run.
 
 Sign-off
