@@ -269,6 +269,27 @@ by the check that follows, which repairs nothing. At 0.6 um2 the flow's check af
 no net over in run tap_leaf's rebuild. The fix belongs in the flow's escape step, so that the
 repair sees the bank's gate on these nets, and it was not made in this run.
 
+A first trial on copies of the saved databases, outside the flow, shows
+the way. During the antenna check and repair the bank pin is joined again,
+but the route ends at the escape and never touches it, so the check finds
+0 of the 11 nets on the database after the last ECO stage once the escape
+swap is in place. A stand-in cell made in the database for each input
+escape (one input pin with the escape's met3 and met4 shapes and an
+antenna gate area of 0.06 um2, placed at the escape and joined to the net)
+lets the check see them. On the antenna step's database the check then
+found 30 nets, and the repair put in 149 diodes, after which the check
+found none::
+
+   [INFO GRT-0012] Found 30 antenna violations.
+   [INFO GRT-0015] Inserted 149 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+About 20 of those 30 nets are over on met3 only because the stand-in
+joins the gate at met3, where the real pin joins at met4, so the trial
+costs more diodes than needed. The stand-ins would be taken out before
+each detailed route, so that the router never sees them. Routing the new
+diodes and the check after the escapes join were not tried.
+
 Sign-off
 --------
 
@@ -397,6 +418,20 @@ the GDS showed::
 At 0.06 um2 the first figure means 228.7 um2 of met3 side area outside
 the macro. With up to 114.4 um2 inside and 0.6 um2 of gate that gives
 about 572, of the same size as the GDS's 577.
+
+Antennas on the final GDS
+-------------------------
+
+The final GDS was to be measured with the macros' inner metal, as the
+earlier stages were. The script kept outside the repository was written
+again for this machine (the earlier one was lost with the build folder).
+It extracts the layout hierarchically, and it gave the expected figures
+on four small made-up layouts and on the kit's macro (0.6 and 0.222 um2 of
+gate, 114.37 um2 of inner met3 at ``addr0[7]``, 50.18 at ``clk0``, 95.83
+um2 of met4 at ``addr1[7]``). On the final GDS it took 333 s for met5 and
+32 minutes and 19 GB for li1 (no net over on either), and it had not
+finished the other metals at the session's end, so the final GDS is not
+measured.
 
 Open
 ----
