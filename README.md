@@ -119,7 +119,8 @@ layout (`make handoff RUN_NAME=tap_leaf` at commit 10f3315).
   electrical check finds 4 pins at ss over the 0.75 ns slew limit (up to
   0.786 ns), which a third ECO round is meant for. The measurement on the
   GDS uses a KLayout script kept outside the repository, since the project
-  writes no antenna check of its own.
+  writes no antenna check of its own, and it did not finish on run
+  gate_area's final GDS, which is therefore not measured.
 - `clk_smp` insertion at ss is 3.535 ns against 3.5 ns (our clock-target
   script; listed in `signoff/pending`). The latest sinks are the output
   FIFO's entry registers, whose first-level inverters drive 21 to 31
